@@ -66,7 +66,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The bank interleave is right only for band starts 0 to 144 and rows 0 to 127. A point at dx = +90 put the first pixels
        of the next row into lanes 22 to 31, dx = -90 read row y - 1, and dy = +62 with a row offset of +4 wrapped to row 2.
      - medium
-     - An in-window mask with one bit a lane, computed at the address stage and carried with the band. A masked lane scores 0.
+     - An in-window mask with one bit a lane, decoded in the shifter from the band start that the address stage computes and
+       carries with the band. A masked lane scores 0.
        Feature points stay inside the window after their quarter turns.
      - model ``edges``. Bench ``cases``: points at and beyond every window edge, and dx and dy at -128 and +127.
    * - R7

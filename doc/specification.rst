@@ -203,11 +203,11 @@ Units
    * - ``pmv_sequencer``
      - SW
      - ``clk_pix``
-     - passes, template point reads, polarity phase, window addresses and masks
+     - passes, template point reads, polarity phase, window addresses, band start and row test
    * - ``pmv_shifter``
      - SW
      - ``clk_pix``
-     - aligns the 48-pixel band to the lanes in two stages
+     - aligns the 48-pixel band to the lanes in two stages and decodes the in-window lane mask
    * - ``pmv_lane``
      - SW
      - ``clk_pix``
@@ -283,7 +283,7 @@ Search pipeline
      - band register (384 bits) takes ``A_DOUT``
      - channel 1, at each bank's pins
    * - 4
-     - shifter stage 1, rotate by whole banks
+     - shifter stage 1, rotate by whole banks, decode the in-window lane mask
      - channel 1
    * - 5
      - shifter stage 2, select by pixel, lane pixel registers
@@ -300,10 +300,12 @@ every cycle and the point is selected by its index, so the odd point of a word i
 
 The address stage computes, from the point register, the first pixel of lane 0 (``x0 = 96 - LANES/2 + dx``) and the row
 (``y = 64 + dy + oy``). Bank b reads word group ``g = g0 + ((b - g0) mod 12)`` with ``g0 = floor(x0 / 4)``, at address
-``4y + g/12``. The stage also computes an in-window mask with one bit a lane, ``0 <= x0 + i <= 191`` and ``0 <= y <= 127``. The
-mask travels with the band, and a masked lane scores 0. Beyond the window edges a bank address wraps into another row, and the
-mask is what keeps those pixels out. The stage is an add and a compare, because it is the slowest stage before the band (see the
-SRAM clock advance below).
+``4y + g/12``. The stage also tests the row, ``0 <= y <= 127``, and passes ``x0`` and the row test on with the band. The first
+stage of the shifter decodes from them an in-window mask with one bit a lane, ``0 <= x0 + i <= 191`` and ``0 <= y <= 127``, which
+travels on with the lane pixels, and a masked lane scores 0. Beyond the window edges a bank address wraps into another row, and
+the mask is what keeps those pixels out. The address stage is an add, because it is the slowest stage before the band (see the
+SRAM clock advance below); the lane compares follow a stage later, since the add and the compares together did not fit the cycle
+at the slow corner after routing.
 
 The data registers of the pipeline (band, shifter and lane pixel registers) have no reset. A valid bit travels with each point and
 is reset, and a lane accumulates only valid points.

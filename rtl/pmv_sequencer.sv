@@ -19,7 +19,8 @@ module pmv_sequencer #(
   input  logic [26:0]          feature_point,
   output logic [11:0]          bank_enable,
   output logic [11:0][8:0]     bank_address,
-  output logic [LANES-1:0]     window_mask,
+  output logic [8:0]           window_start,
+  output logic                 window_inside,
   output logic [1:0]           window_offset,
   output logic [3:0]           window_rotate,
   output logic [5:0]           window_distance,
@@ -98,7 +99,6 @@ module pmv_sequencer #(
   logic [6:0]  group_shifted;
   logic [2:0]  group_wraps;
   logic [3:0]  rotate;
-  logic [LANES-1:0] in_columns;
 
   // Step the phases and passes
   assign search_issue = phase == SEARCH && !cycle[7];
@@ -289,14 +289,6 @@ module pmv_sequencer #(
     assign bank_enable[b] = point_valid && row_inside && |needed;
   end
 
-  // Mask the lanes outside the window
-  for (genvar i = 0; i < LANES; i++) begin : lane
-    localparam logic signed [8:0] LOWEST = 9'(-i);
-    localparam logic signed [8:0] HIGHEST = 9'(191 - i);
-
-    assign in_columns[i] = $signed(start_x) >= LOWEST && $signed(start_x) <= HIGHEST;
-  end
-
   // Find the bank of g0 for the rotate
   assign group_shifted = group_start + 7'd12;
   assign group_wraps = 3'(group_shifted >= 7'd12)
@@ -322,7 +314,8 @@ module pmv_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    window_mask <= in_columns & {LANES{point_valid && row_inside}};
+    window_start <= start_x;
+    window_inside <= point_valid && row_inside;
     window_offset <= start_x[1:0];
     window_rotate <= rotate;
     window_distance <= 6'd2 - point_direction - {point_turn, 4'd0};

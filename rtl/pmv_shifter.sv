@@ -6,7 +6,8 @@ module pmv_shifter #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [11:0][31:0]     band,
-  input  logic [LANES-1:0]      window_mask,
+  input  logic [8:0]            window_start,
+  input  logic                  window_inside,
   input  logic [1:0]            window_offset,
   input  logic [3:0]            window_rotate,
   input  logic [5:0]            window_distance,
@@ -29,7 +30,9 @@ module pmv_shifter #(
   // Pixels from g0 on that a lane can need, for offsets 0 to 3
   localparam int SPAN = LANES + 3;
 
-  logic [LANES-1:0]          band_mask;
+  logic [8:0]                band_start;
+  logic                      band_inside;
+  logic [LANES-1:0]          in_columns;
   logic [1:0]                band_offset;
   logic [3:0]                band_rotate;
   logic [5:0]                band_distance;
@@ -71,7 +74,8 @@ module pmv_shifter #(
   end
 
   always_ff @(posedge clk) begin
-    band_mask <= window_mask;
+    band_start <= window_start;
+    band_inside <= window_inside;
     band_offset <= window_offset;
     band_rotate <= window_rotate;
     band_distance <= window_distance;
@@ -98,6 +102,16 @@ module pmv_shifter #(
     assign rotated[m] = choice[band_rotate[3:2]];
   end
 
+  // Mask the lanes outside the window, 0 <= x0 + i <= 191, from the band start
+  // that the address stage computed. The compare follows the add a stage later,
+  // since the two together did not fit one cycle at the slow corner.
+  for (genvar i = 0; i < LANES; i++) begin : column
+    localparam logic signed [8:0] LOWEST = 9'(-i);
+    localparam logic signed [8:0] HIGHEST = 9'(191 - i);
+
+    assign in_columns[i] = $signed(band_start) >= LOWEST && $signed(band_start) <= HIGHEST;
+  end
+
   // Register stage 1, edge 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +129,7 @@ module pmv_shifter #(
 
   always_ff @(posedge clk) begin
     ordered <= rotated;
-    ordered_mask <= band_mask;
+    ordered_mask <= in_columns & {LANES{band_inside}};
     ordered_offset <= band_offset;
     ordered_distance <= band_distance;
     ordered_weight <= band_weight;

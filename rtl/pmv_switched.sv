@@ -41,7 +41,8 @@ module pmv_switched #(
   logic [11:0][8:0]       bank_address;
   logic [11:0][31:0]      band;
 
-  logic [LANES-1:0]       window_mask;
+  logic [8:0]             window_start;
+  logic                   window_inside;
   logic [1:0]             window_offset;
   logic [3:0]             window_rotate;
   logic [5:0]             window_distance;
@@ -125,7 +126,8 @@ module pmv_switched #(
     .feature_point    (feature_point),
     .bank_enable      (bank_enable),
     .bank_address     (bank_address),
-    .window_mask      (window_mask),
+    .window_start     (window_start),
+    .window_inside    (window_inside),
     .window_offset    (window_offset),
     .window_rotate    (window_rotate),
     .window_distance  (window_distance),
@@ -147,7 +149,8 @@ module pmv_switched #(
     .clk             (clk_sw),
     .rst_n           (rst_sw_n),
     .band            (band),
-    .window_mask     (window_mask),
+    .window_start    (window_start),
+    .window_inside   (window_inside),
     .window_offset   (window_offset),
     .window_rotate   (window_rotate),
     .window_distance (window_distance),
