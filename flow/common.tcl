@@ -31,9 +31,23 @@ proc load_stage {database} {
   set ::constraint_warnings [sta::redirect_string_end]
   puts -nonewline $::constraint_warnings
   source $::platform_dir/setRC.tcl
+  set_layer_rc_fitted
   set_timing_derate -early [expr {1.0 - $::flow(ocv_derate)}]
   set_timing_derate -late [expr {1.0 + $::flow(ocv_derate)}]
   set_dont_use [get_lib_cells $::flow(dont_use)]
+}
+
+# Replace the platform's wire resistance and capacitance by the fitted values,
+# scaled to each corner. The platform's Metal1 and via values stay.
+proc set_layer_rc_fitted {} {
+  foreach {corner scale} $::flow(corner_capacitance) {
+    foreach {layer resistance capacitance} $::flow(layer_rc) {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {kind values} [list -signal $::flow(signal_wire_rc) -clock $::flow(clock_wire_rc)] {
+      set_wire_rc $kind -corner $corner -resistance [lindex $values 0] -capacitance [expr {[lindex $values 1] * $scale}]
+    }
+  }
 }
 
 proc save_stage {name} {

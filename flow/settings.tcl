@@ -48,6 +48,26 @@ set ::flow(scan_chains) {
   7 sw clk_pix
 }
 
+# Parasitic estimates. Each routing layer's resistance (kohm/um) and
+# capacitance (pF/um) at the nominal rules, fitted by scripts/fit_layer_rc.py
+# to the extraction of the first full pass's routes (8,816 nets, every fifth).
+# The platform's values gave Metal5 less than half the extracted capacitance,
+# TopMetal1 none, and Metal2 and Metal3 several times the resistance, so the
+# estimates at global route read 0.9 ns better than the extracted routes.
+# TopMetal1's resistance is the technology LEF's, 0.021 ohm a square at 1.64 um
+# wide, since too few nets use it for a fit. Signal wires before routing take
+# the length-weighted mean of the layers, clock wires that of Metal4 and
+# Metal5, which carry the trees.
+set ::flow(layer_rc) {
+  Metal2    4.340e-4 1.330e-4
+  Metal3    4.406e-4 1.546e-4
+  Metal4    4.274e-4 1.937e-4
+  Metal5    4.397e-4 1.921e-4
+  TopMetal1 1.280e-5 1.438e-4
+}
+set ::flow(signal_wire_rc) {4.36e-4 1.679e-4}
+set ::flow(clock_wire_rc) {4.33e-4 1.93e-4}
+
 # Timing
 set ::flow(ocv_derate) 0.05
 set ::flow(max_transition) 0.8
@@ -81,7 +101,9 @@ set ::flow(antenna_margin) 30
 set ::flow(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::flow(route_iterations) 64
 
-# Routed timing ECO. The kit's extraction rules are nominal, and the corners
-# take the capacitance spread of its other rule sets.
+# The kit's extraction rules are nominal, and the corners take the capacitance
+# spread of its other rule sets, in the estimates and in the ECO's extraction.
 set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
+
+# Routed timing ECO
 set ::flow(eco_setup_margin) 0.05
