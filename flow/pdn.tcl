@@ -113,8 +113,12 @@ add_pdn_connect -grid aon_grid -layers {Metal5 TopMetal1}
 
 # Build the switched region's grid. Each Metal5 net takes 20 of every 100 um.
 # The top VSS strap lies over row C's top edge, because above row C the rail
-# between the regions meets only the stubs of the Metal4 lines.
-set vss_top [expr {$strip_low - $switched_low - 11.0}]
+# between the regions meets only the stubs of the Metal4 lines. Its top ends
+# 6.7 um short of the strip, so that the strap 200 um lower ends 5.4 um below
+# row C's pins: wires from those pins to the strip climb to TopMetal1 there,
+# and a strap flush with the pins left Metal5 shorts to VSS in the first full
+# pass.
+set vss_top [expr {$strip_low - $switched_low - 16.0}]
 set strap_offset [expr {fmod($vss_top - 50.0, 100.0)}]
 define_pdn_grid -name sw_grid -voltage_domains SW -starts_with POWER
 add_pdn_stripe -grid sw_grid -layer Metal1 -width 0.44 -followpins
