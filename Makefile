@@ -131,8 +131,7 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing ECO on the extracted routes. It is not yet part of the chain to the
-# final database, since its detailed route does not complete.
+# Timing and antenna ECO on the extracted routes, routed again in detail
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
 	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
 
@@ -140,10 +139,10 @@ $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco)
 
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/detail_route.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_detail_route.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database of wrasse_pmv
+# Timing and antenna ECO on the routed database of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -34,15 +34,116 @@ proc cell_state {inst} {
   }
   return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
-set before {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set before [$inst getName] [cell_state $inst]
+
+# Worst setup slack at an SRAM's inputs, and at the registers that its outputs
+# feed
+proc sram_slacks {inst} {
+  set inputs 1e9
+  set outputs 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [[$iterm getMTerm] getName] == "A_CLK"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack]} {
+        set inputs [expr {min($inputs, $slack)}]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set slack [get_property [sta_pin $load] slack_max]
+          if {[string is double -strict $slack]} {
+            set outputs [expr {min($outputs, $slack)}]
+          }
+        }
+      }
+    }
   }
+  return [list $inputs $outputs]
 }
 
-# Repair on the extracted routes, with the fill taken out
+# Delay an SRAM's clock where its inputs have less slack than the registers
+# that its outputs feed, by delay cells ahead of its own clock buffer, until
+# the two slacks meet. The tree led some SRAM clocks for their read data while
+# the placed estimates allowed it, and after routing the address and enable
+# paths from the point register to the far banks bind instead.
+proc delay_sram_clocks {} {
+  set block [block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [sram_slacks $inst] inputs outputs
+    set want [expr {($outputs - $inputs) / 2.0}]
+    set pin [$inst findITerm A_CLK]
+    set start [pin_arrival $pin]
+    set added 0.0
+    set cells {}
+    set leaf_input ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_input [[$iterm getInst] findITerm A]
+      }
+    }
+    while {$leaf_input != "" && $want - $added > $::flow(sram_skew_step) && [llength $cells] < 4} {
+      set placed 0
+      foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
+        set net [$leaf_input getNet]
+        set leaf [$leaf_input getInst]
+        set name "clkdly_[string map {. _ [ _ ] _ \\ ""} [plain_name $inst]]_[llength $cells]"
+        set master [[ord::get_db] findMaster $cell]
+        set delay [odb::dbInst_create $block $master $name]
+        $delay setLocation {*}[$leaf getLocation]
+        $delay setOrient [$leaf getOrient]
+        $delay setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block ${name}_net]
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $new_net
+        $leaf_input disconnect
+        $leaf_input connect $new_net
+        set now [expr {[pin_arrival $pin] - $start}]
+        if {$now <= $want + $::flow(sram_skew_step)} {
+          set added $now
+          lappend cells $cell
+          set placed 1
+          break
+        }
+        # Too long: take the cell out again
+        $leaf_input disconnect
+        $leaf_input connect $net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $new_net
+      }
+      if {!$placed} {
+        break
+      }
+    }
+    lassign [sram_slacks $inst] after_inputs after_outputs
+    puts [format "  %s slack in %.3f out %.3f, clock %+.3f ns by %s: in %.3f out %.3f" [plain_name $inst] $inputs $outputs \
+      $added [expr {[llength $cells] ? [join $cells ,] : "nothing"}] $after_inputs $after_outputs]
+  }
+}
+puts "SRAM clocks balanced between input and output slack"
+delay_sram_clocks
+join_new_cells_to_regions
+connect_supplies
+
+# Take the fill out, so that diodes and repair cells find room
 remove_fillers
+
+# Put diodes on the nets whose routes break the antenna rule, judged on the
+# routes themselves and with the margin of the global route stage
+check_antennas -report_file $::env(REPORTS)/antennas_eco_before.rpt
+repair_antennas_in_regions -ratio_margin $::flow(antenna_margin)
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# Repair on the extracted routes
 global_route -start_incremental
 set_max_transition $::flow(max_transition) [current_design]
 repair_design
@@ -52,8 +153,8 @@ repair_design
 join_new_cells_to_regions
 connect_supplies
 
-# Legalize only the new and resized cells. The others stay where they are
-# routed, held as LOCKED while the placer runs.
+# Legalize only the new and resized cells. The others stay where they are,
+# held as LOCKED while the placer runs.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,71 +168,37 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-
-# Rip up every net of a cell that is new, resized, moved or reconnected, and
-# of a cell that was removed, and route them again
-set touched {}
-set after {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  dict set after $name 1
-  if {[dict exists $before $name] && [dict get $before $name] == [cell_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] != [cell_state $inst]} {
+    incr changed
   }
 }
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    foreach {pin net_name} [lindex $state 2] {
-      set net [$block findNet $net_name]
-      if {$net_name != "" && $net != "NULL" && ![$net isSpecial]} {
-        dict set touched $net_name $net
-      }
-    }
-  }
-}
-# Rip up the nets at the SRAM pins and at the ports as well. Their routes end
-# in off-grid jogs that the detailed router writes but cannot read back
-# (DRT-1010).
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net != "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
+puts "ECO: $changed cells new, resized, moved or reconnected"
+
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) -verbose 1
 
-# Repair antennas that the new routes left
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas_in_regions -ratio_margin $::flow(antenna_margin)
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) -verbose 1
+# Route every signal net again in detail, from its guide. The detailed router
+# misreads wires that it wrote itself: it pairs a point with an explicit
+# extension, at an SRAM pin or a port, with the start of the segment before it
+# (DRT-1010), and with those nets rerouted it still read back 368,639
+# violations from the routes of the first full pass. So no routed wire is kept.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
 }
+puts "ECO: the wires of $destroyed nets taken up"
 
-# Fill the rows again
+# Fill the rows again, without decap cells, and route
 filler_placement $::flow(fill_cells)
 join_new_cells_to_regions
 connect_supplies
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) \
+  -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $::env(REPORTS)/antennas_eco.rpt
 save_stage 8_1_eco
