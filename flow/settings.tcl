@@ -73,9 +73,11 @@ set ::flow(ocv_derate) 0.05
 set ::flow(max_transition) 0.8
 
 # Cells that repair must not pick: the platform's, and every scan flop but the
-# chosen one, so that resizing keeps the scan cell
+# chosen one and its stronger size, so that resizing keeps the scan cell's pins.
+# The stronger size drives the long wires from the registers at the SRAM
+# outputs, which took 0.86 ns at the weaker one after global routing.
 set ::flow(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
-  sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 
 # Placement
 set ::flow(place_density) 0.60
@@ -107,3 +109,5 @@ set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
 
 # Routed timing ECO
 set ::flow(eco_setup_margin) 0.05
+# Smallest change of an SRAM clock that the ECO makes to balance its slacks
+set ::flow(sram_skew_step) 0.05

@@ -299,8 +299,8 @@ foreach inst $cells {
     continue
   }
   incr scan_flops
-  if {$master != "sg13g2_sdfrbpq_1"} {
-    problem "[plain [$inst getName]] is a $master, not sg13g2_sdfrbpq_1"
+  if {$master ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+    problem "[plain [$inst getName]] is a $master, not the scan flop sg13g2_sdfrbpq_1 or _2"
   }
 }
 set chained 0
