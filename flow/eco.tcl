@@ -66,7 +66,9 @@ proc sram_slacks {inst} {
 
 # Delay an SRAM's clock where its inputs have less slack than the registers
 # that its outputs feed, by delay cells ahead of its own clock buffer, until
-# the two slacks meet. The tree led some SRAM clocks for their read data while
+# the two slacks meet or the output side keeps only its margin. The output
+# paths are an SRAM access and a short wire, which repair cannot shorten, while
+# repair can still size the input paths. The tree led some SRAM clocks for their read data while
 # the placed estimates allowed it, and after routing the address and enable
 # paths from the point register to the far banks bind instead.
 proc delay_sram_clocks {} {
@@ -76,7 +78,7 @@ proc delay_sram_clocks {} {
       continue
     }
     lassign [sram_slacks $inst] inputs outputs
-    set want [expr {($outputs - $inputs) / 2.0}]
+    set want [expr {min(($outputs - $inputs) / 2.0, $outputs - $::flow(sram_output_margin))}]
     set pin [$inst findITerm A_CLK]
     set start [pin_arrival $pin]
     set added 0.0

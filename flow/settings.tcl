@@ -109,5 +109,7 @@ set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
 
 # Routed timing ECO
 set ::flow(eco_setup_margin) 0.05
-# Smallest change of an SRAM clock that the ECO makes to balance its slacks
+# Smallest change of an SRAM clock that the ECO makes to balance its slacks,
+# and the setup slack that it leaves at the registers that the SRAM feeds
 set ::flow(sram_skew_step) 0.05
+set ::flow(sram_output_margin) 0.1
