@@ -127,6 +127,10 @@ proc delay_sram_clocks {} {
       $added [expr {[llength $cells] ? [join $cells ,] : "nothing"}] $after_inputs $after_outputs]
   }
 }
+# Open an incremental global route, so that every net that the ECO makes or
+# changes gets a guide
+global_route -start_incremental
+
 puts "SRAM clocks balanced between input and output slack"
 delay_sram_clocks
 join_new_cells_to_regions
@@ -135,10 +139,11 @@ connect_supplies
 # Take the fill out, so that diodes and repair cells find room
 remove_fillers
 
-# Put diodes on the nets whose routes break the antenna rule, judged on the
-# routes themselves and with the margin of the global route stage
+# Put diodes on the nets whose routes come near the antenna rule, judged on the
+# routes themselves, with a wider margin than at global route, since the
+# routes come out different when every net is routed again
 check_antennas -report_file $::env(REPORTS)/antennas_eco_before.rpt
-repair_antennas_in_regions -ratio_margin $::flow(antenna_margin)
+repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin)
 
 set before {}
 foreach inst [$block getInsts] {
@@ -146,7 +151,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted routes
-global_route -start_incremental
 set_max_transition $::flow(max_transition) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::flow(eco_setup_margin) -skip_last_gasp -skip_gate_cloning
@@ -182,6 +186,34 @@ puts "ECO: $changed cells new, resized, moved or reconnected"
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
 
+# Repair slew, capacitance and fanout once more on the placement estimate of
+# every net. The repairs above time the nets that they make or change without
+# their wires, since those have no extraction yet, and in the second pass that
+# left buf_1 fanout buffers driving 0.2 pF to the window banks' data pins at
+# 1.9 ns of slew after routing. The global routes serve no estimate here: some
+# no longer reach every pin of a repaired net (RSZ-0074).
+global_route -start_incremental
+estimate_parasitics -placement
+set_max_transition $::flow(max_transition) [current_design]
+repair_design
+join_new_cells_to_regions
+connect_supplies
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $before [$inst getName]]
+      && [lindex [dict get $before [$inst getName]] 0] == [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_design.rpt
+report_worst_slack -max
+report_worst_slack -min
+
 # Route every signal net again in detail, from its guide. The detailed router
 # misreads wires that it wrote itself: it pairs a point with an explicit
 # extension, at an SRAM pin or a port, with the start of the segment before it
@@ -195,6 +227,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: the wires of $destroyed nets taken up"
+
+# Repair antennas on the global routes as well, as the global route stage does
+repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin)
 
 # Fill the rows again, without decap cells, and route
 filler_placement $::flow(fill_cells)

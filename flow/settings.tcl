@@ -109,6 +109,9 @@ set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
 
 # Routed timing ECO
 set ::flow(eco_setup_margin) 0.05
+# Antenna margin on the routed nets before the ECO routes them all again: with
+# 30% there, 19 nets broke the rule on the new routes of the second pass
+set ::flow(eco_antenna_margin) 60
 # Smallest change of an SRAM clock that the ECO makes to balance its slacks,
 # and the setup slack that it leaves at the registers that the SRAM feeds
 set ::flow(sram_skew_step) 0.05

@@ -61,7 +61,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 ## Build and test
 
     make ci            # the test command that CI runs
-    make final gds     # synthesis to the routed database, netlist and GDS in build/flow
+    make final gds     # synthesis to the routed database, the ECO, netlist and GDS in build/flow
     make signoff       # the whole sign-off on the final layout, then the own checks below
     make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR and clock reports
     make views         # GDS, LEF, Liberty (func and func_off, three corners), netlists, SPEF, SDC and UPF
@@ -70,8 +70,11 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 `make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the flow through global
 placement with the floorplan and region checks, and `signoff run --early` on the placed database. Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
-changes. The stages run at 12 threads (`THREADS`), and a run repeats exactly only at the same thread count. `make eco` runs the
-routed timing ECO, which is not yet part of the chain to the final database (`runs/first_full_pass.rst`).
+changes. The stages run at 12 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
+(`flow/eco.tcl`, `make eco`) is part of the chain: on the extracted routes it balances each SRAM clock between its input and
+output slack, puts diodes on the nets near the antenna rule, repairs slew, setup and hold, and routes every net again from its
+guide, since the detailed router misreads routes that it wrote itself (`runs/second_pass.rst`). The flow's wire estimates use
+per-layer values fitted to an extraction (`scripts/fit_layer_rc.py`).
 
 Own checks that `make signoff` runs after the command: `scan-shift` (every chain of the final netlist shifted through,
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
