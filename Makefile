@@ -33,13 +33,14 @@ define input_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Run an OpenROAD stage into its log
+# Run an OpenROAD stage into its log: the script, the settings that it takes
+# from the environment, and the log's name where it is not the script's
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
-	@echo "running $(1)"
+	@echo "running $(or $(3),$(1))"
 	@start=$$(date +%s); \
-	$(OPENROAD) $(CURDIR)/flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
-	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
+	$(2) $(OPENROAD) $(CURDIR)/flow/$(1).tcl 2>&1 | tee $(LOGS)/$(or $(3),$(1)).log; \
+	echo "$(or $(3),$(1)) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 endef
 
 COMMON_TCL := flow/common.tcl flow/settings.tcl
@@ -55,7 +56,7 @@ place: $(FLOW_BUILD)/5_2_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
-eco: $(FLOW_BUILD)/8_1_eco.odb
+eco: $(FLOW_BUILD)/8_2_eco.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -131,18 +132,25 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna ECO on the extracted routes, routed again in detail
+# Timing and antenna ECO on the extracted routes, routed again in detail, in two
+# rounds: the second repairs what the first one's new routes show
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
 	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
-	$(call openroad_stage,eco)
+	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
+
+$(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
+	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
+
+$(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
+	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
 
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_1_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $::build/8_detail_route.odb
+# A round reads the detailed route, or the round before it (ECO_INPUT), and
+# writes ECO_OUTPUT
+load_stage $::build/$::env(ECO_INPUT).odb
 set block [block]
 set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
 
@@ -16,11 +18,11 @@ set previous_scale 1.0
 foreach {corner scale} $::flow(corner_capacitance) {
   set factor [expr {$scale / $previous_scale}]
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  write_spef $::build/eco_$corner.spef
+  write_spef $::build/$::env(ECO_OUTPUT)_$corner.spef
   set previous_scale $scale
 }
 foreach {corner scale} $::flow(corner_capacitance) {
-  read_spef -corner $corner $::build/eco_$corner.spef
+  read_spef -corner $corner $::build/$::env(ECO_OUTPUT)_$corner.spef
 }
 report_clock_slack
 report_hold_slack
@@ -142,7 +144,7 @@ remove_fillers
 # Put diodes on the nets whose routes come near the antenna rule, judged on the
 # routes themselves, with a wider margin than at global route, since the
 # routes come out different when every net is routed again
-check_antennas -report_file $::env(REPORTS)/antennas_eco_before.rpt
+check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT)_before.rpt
 repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin)
 
 set before {}
@@ -184,7 +186,7 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed cells new, resized, moved or reconnected"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$::env(ECO_OUTPUT).rpt
 
 # Repair slew, capacitance and fanout once more on the placement estimate of
 # every net. The repairs above time the nets that they make or change without
@@ -210,7 +212,7 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco_design.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$::env(ECO_OUTPUT)_design.rpt
 report_worst_slack -max
 report_worst_slack -min
 
@@ -228,14 +230,17 @@ foreach net [$block getNets] {
 }
 puts "ECO: the wires of $destroyed nets taken up"
 
-# Repair antennas on the global routes as well, as the global route stage does
-repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin)
+# Repair antennas on the global routes as well, as the global route stage does,
+# with diodes alone: on the first round's routes a jumper's new global route
+# stopped the run with GRT-0232 (congestion), although the routes had no
+# overflow, so congestion does not stop it either
+repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin) -diode_only -allow_congestion
 
 # Fill the rows again, without decap cells, and route
 filler_placement $::flow(fill_cells)
 join_new_cells_to_regions
 connect_supplies
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) \
+detailed_route -output_drc $::env(REPORTS)/$::env(ECO_OUTPUT)_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) \
   -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $::env(REPORTS)/antennas_eco.rpt
-save_stage 8_1_eco
+check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT).rpt
+save_stage $::env(ECO_OUTPUT)
