@@ -154,10 +154,10 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted routes
 set_max_transition $::flow(max_transition) [current_design]
-repair_design
+repair_design -slew_margin $::flow(eco_slew_margin) -cap_margin $::flow(eco_slew_margin)
 repair_timing -setup -setup_margin $::flow(eco_setup_margin) -skip_last_gasp -skip_gate_cloning
 repair_timing -hold -hold_margin $::flow(hold_margin) -skip_gate_cloning
-repair_design
+repair_design -slew_margin $::flow(eco_slew_margin) -cap_margin $::flow(eco_slew_margin)
 join_new_cells_to_regions
 connect_supplies
 
@@ -197,7 +197,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 global_route -start_incremental
 estimate_parasitics -placement
 set_max_transition $::flow(max_transition) [current_design]
-repair_design
+repair_design -slew_margin $::flow(eco_slew_margin) -cap_margin $::flow(eco_slew_margin)
 join_new_cells_to_regions
 connect_supplies
 set held {}

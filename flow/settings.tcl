@@ -108,7 +108,12 @@ set ::flow(route_iterations) 64
 set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
 
 # Routed timing ECO
-set ::flow(eco_setup_margin) 0.05
+# Margins of the ECO's repair. Every ECO round routes all nets again, and the new
+# routes moved the worst setup slack by -0.19 ns (round 1) and -0.41 ns
+# (round 2) from the repair's estimate, and the slew at the edge bank's mask
+# pins by up to 10%, in the second pass.
+set ::flow(eco_setup_margin) 0.4
+set ::flow(eco_slew_margin) 20
 # Antenna margin on the routed nets before the ECO routes them all again: with
 # 30% there, 19 nets broke the rule on the new routes of the second pass
 set ::flow(eco_antenna_margin) 60
