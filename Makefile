@@ -56,7 +56,7 @@ place: $(FLOW_BUILD)/5_2_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
-eco: $(FLOW_BUILD)/8_2_eco.odb
+eco: $(FLOW_BUILD)/8_1_eco.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -132,25 +132,19 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna ECO on the extracted routes, routed again in detail, in two
-# rounds: the second repairs what the first one's new routes show
+# Timing and antenna ECO on the extracted routes, routed again in detail. One
+# round: a second round on its routes made setup worse (runs/second_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
 	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
 
-$(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
-	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
-
-$(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
-	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
-
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
