@@ -65,6 +65,11 @@ modes = ["func", "func_off", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Outline at 52% utilization, 2:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4300000
+
 # Verdict latency and search length
 [[goal]]
 figure = "bench_latency_cycles"
