@@ -43,7 +43,8 @@ define openroad_stage
 	echo "$(or $(3),$(1)) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/runtimes.txt
 endef
 
-COMMON_TCL := flow/common.tcl flow/settings.tcl
+COMMON_TCL := flow/common.tcl flow/settings/common.tcl
+settings = $(foreach stage,$(1),flow/settings/$(stage).tcl)
 
 .PHONY: synth floorplan scan pdn global_place place cts global_route detail_route eco final gds ir images routed-image ci-flow check test-checks clean-flow FORCE
 
@@ -76,13 +77,13 @@ $(SYNTH_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 
 # Floorplan, scan, grid
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call input_stamp,$< flow/floorplan.tcl $(COMMON_TCL) $(FLOW_SDC))
+	$(call input_stamp,$< flow/floorplan.tcl $(COMMON_TCL) $(call settings,floorplan) $(FLOW_SDC))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH_RESULTS)/1_synth.odb
 	$(call openroad_stage,floorplan)
 
 $(STAMPS)/scan.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call input_stamp,$< flow/scan.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/scan.tcl $(COMMON_TCL) $(call settings,scan))
 
 $(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan.sha $(FLOW_BUILD)/2_floorplan.odb
 	$(call openroad_stage,scan)
@@ -95,7 +96,7 @@ $(FLOW_BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha $(FLOW_BUILD)/3_scan.odb
 
 # Placement
 $(STAMPS)/global_place.sha: $(STAMPS)/pdn.sha FORCE
-	$(call input_stamp,$< flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_TCL) $(call settings,floorplan scan place))
 
 $(FLOW_BUILD)/5_1_global_place.odb: $(STAMPS)/global_place.sha $(FLOW_BUILD)/4_pdn.odb
 	$(call openroad_stage,global_place)
@@ -108,26 +109,26 @@ $(FLOW_BUILD)/5_2_place.odb: $(STAMPS)/place.sha $(FLOW_BUILD)/5_1_global_place.
 
 # Clock trees
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call input_stamp,$< flow/cts.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/cts.tcl $(COMMON_TCL) $(call settings,cts))
 
 $(FLOW_BUILD)/6_1_cts_tree.odb: $(STAMPS)/cts.sha $(FLOW_BUILD)/5_2_place.odb
 	$(call openroad_stage,cts)
 
 $(STAMPS)/cts_repair.sha: $(STAMPS)/cts.sha FORCE
-	$(call input_stamp,$< flow/cts_repair.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/cts_repair.tcl $(COMMON_TCL) $(call settings,floorplan cts))
 
 $(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts_repair.sha $(FLOW_BUILD)/6_1_cts_tree.odb
 	$(call openroad_stage,cts_repair)
 
 # Routing
 $(STAMPS)/global_route.sha: $(STAMPS)/cts_repair.sha FORCE
-	$(call input_stamp,$< flow/global_route.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/global_route.tcl $(COMMON_TCL) $(call settings,route))
 
 $(FLOW_BUILD)/7_global_route.odb: $(STAMPS)/global_route.sha $(FLOW_BUILD)/6_cts.odb
 	$(call openroad_stage,global_route)
 
 $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
-	$(call input_stamp,$< flow/detail_route.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/detail_route.tcl $(COMMON_TCL) $(call settings,route))
 
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
@@ -135,14 +136,14 @@ $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_glo
 # Timing and antenna ECO on the extracted routes, routed again in detail. One
 # round: a second round on its routes made setup worse (runs/second_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
-	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL) $(call settings,route eco))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
 
 # Final database, netlist and GDS
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
-	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL))
+	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
 
 $(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,final)

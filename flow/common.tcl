@@ -1,6 +1,14 @@
 # Shared set-up of the OpenROAD stages
 
-source [file join [file dirname [info script]] settings.tcl]
+set ::flow_dir [file dirname [info script]]
+source [file join $::flow_dir settings common.tcl]
+
+# Read the settings of the named stages
+proc read_settings {args} {
+  foreach stage $args {
+    source [file join $::flow_dir settings $stage.tcl]
+  }
+}
 
 set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

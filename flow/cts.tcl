@@ -1,6 +1,7 @@
 # Clock trees of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings cts
 
 load_stage $::build/5_2_place.odb
 set block [block]

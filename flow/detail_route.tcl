@@ -1,6 +1,7 @@
 # Detailed routing of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings route
 
 set ::clock_tree_built 1
 load_stage $::build/7_global_route.odb

@@ -1,6 +1,7 @@
 # Timing and antenna ECO on the routed database of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings route eco
 
 set ::clock_tree_built 1
 # A round reads the detailed route, or the round before it (ECO_INPUT), and

@@ -1,6 +1,7 @@
 # Final database and netlist of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings route
 
 # Take the ECO's routed database, or another routed stage that FINAL_INPUT
 # names, such as 8_detail_route

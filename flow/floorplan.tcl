@@ -1,6 +1,7 @@
 # Floorplan of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings floorplan
 
 load_stage $::env(SYNTH_RESULTS)/1_synth.odb
 set block [block]
@@ -77,7 +78,10 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+
+# Space TopMetal1's tracks by its width and spacing, 1.64 um each. The
+# technology LEF's pitch of 2.28 um lets neighbouring lines break TM1.b.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # Split the height between the strip and the channels by their planned shares
 set x0 $margin_x

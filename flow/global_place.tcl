@@ -1,6 +1,7 @@
 # Global placement of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings floorplan scan place
 
 load_stage $::build/4_pdn.odb
 set block [block]

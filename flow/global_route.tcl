@@ -1,6 +1,7 @@
 # Global routing of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings route
 
 set ::clock_tree_built 1
 load_stage $::build/6_cts.odb
@@ -34,10 +35,10 @@ report_hold_slack
 # changed nets again
 global_route -start_incremental
 set_max_transition $::flow(max_transition) [current_design]
-repair_design
+repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(slew_margin)
 repair_timing -setup -skip_last_gasp -skip_gate_cloning
 repair_timing -hold -hold_margin $::flow(hold_margin) -skip_gate_cloning
-repair_design
+repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(slew_margin)
 join_new_cells_to_regions
 connect_supplies
 detailed_placement

@@ -1,6 +1,7 @@
 # Scan flop replacement
 
 source [file join [file dirname [info script]] common.tcl]
+read_settings scan
 
 load_stage $::build/2_floorplan.odb
 set block [block]

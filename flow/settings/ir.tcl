@@ -1,0 +1,3 @@
+# Grid analysis settings
+
+set ::flow(ir_activity) 0.1
