@@ -277,35 +277,39 @@ Search pipeline
      - point register takes ``A_DOUT`` of both edge banks
      - channel 0, at the template pins
    * - 2
-     - window banks sample the addresses computed from the point register
-     - channel 1
+     - bank stage takes the band start, row and row test computed from the point register
+     - channel 1, between the two bank rows
    * - 3
-     - band register (384 bits) takes ``A_DOUT``
+     - window banks sample the addresses and enables that each bank decodes from the bank stage
      - channel 1, at each bank's pins
    * - 4
+     - band register (384 bits) takes ``A_DOUT``
+     - channel 1, at each bank's pins
+   * - 5
      - shifter stage 1, rotate by whole banks, decode the in-window lane mask
      - channel 1
-   * - 5
+   * - 6
      - shifter stage 2, select by pixel, lane pixel registers
      - channel 1
-   * - 6
-     - lane score register
-     - channel 1
    * - 7
-     - lane accumulator, 12 bits in one cycle
+     - lane score and accumulator, 12 bits, in one cycle
      - channel 1
 
 A point therefore takes 7 cycles from its template read to its accumulate, which is the most allowed. The template bank is read
 every cycle and the point is selected by its index, so the odd point of a word is not held back a cycle.
 
 The address stage computes, from the point register, the first pixel of lane 0 (``x0 = 96 - LANES/2 + dx``) and the row
-(``y = 64 + dy + oy``). Bank b reads word group ``g = g0 + ((b - g0) mod 12)`` with ``g0 = floor(x0 / 4)``, at address
-``4y + g/12``. The stage also tests the row, ``0 <= y <= 127``, and passes ``x0`` and the row test on with the band. The first
-stage of the shifter decodes from them an in-window mask with one bit a lane, ``0 <= x0 + i <= 191`` and ``0 <= y <= 127``, which
+(``y = 64 + dy + oy``), and tests the row, ``0 <= y <= 127``. The bank stage registers the three. Bank b then reads word group
+``g = g0 + ((b - g0) mod 12)`` with ``g0 = floor(x0 / 4)``, at address ``4y + g/12``, and each bank decodes its enable and
+address from the bank stage beside its own pins. The bank stage passes ``x0`` and the row test on with the band. The first stage
+of the shifter decodes from them an in-window mask with one bit a lane, ``0 <= x0 + i <= 191`` and ``0 <= y <= 127``, which
 travels on with the lane pixels, and a masked lane scores 0. Beyond the window edges a bank address wraps into another row, and
-the mask is what keeps those pixels out. The address stage is an add, because it is the slowest stage before the band (see the
-SRAM clock advance below); the lane compares follow a stage later, since the add and the compares together did not fit the cycle
-at the slow corner after routing.
+the mask is what keeps those pixels out.
+
+The address path is split at the bank stage because one cycle held too little for the add, the bank compares and the wire from
+channel 0 to the farthest bank. The lane compares follow in the shifter for the same reason. The lane's score (a 6-bit add, two
+compares and a shift) needs no register of its own and is summed in the accumulate cycle, which keeps 7 cycles from template read
+to accumulate.
 
 The data registers of the pipeline (band, shifter and lane pixel registers) have no reset. A valid bit travels with each point and
 is reset, and a lane accumulates only valid points.
@@ -462,10 +466,10 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
    * - isolation closes, the pixel domain's table enable clears
      - D
      -
-   * - switched reset asserted
+   * - switched reset asserted, last switched clock pulse
      - D + 1
      -
-   * - switched clock stopped, input gates closed
+   * - input gates closed, with the switched clock already stopped
      - D + 2
      -
    * - ``pwr_sw_req`` dropped, then the controller waits for ``pwr_sw_ack`` = 0
@@ -480,10 +484,10 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
    * - isolation closes
      - third after F
      - up to 24 ns
-   * - switched reset asserted
+   * - switched reset asserted, last switched clock pulse
      - fourth
      - up to 32 ns
-   * - switched clock stopped, input gates closed
+   * - input gates closed, with the switched clock already stopped
      - fifth
      - up to 40 ns
    * - ``pwr_sw_req`` dropped, ``POWER_FAULT`` set

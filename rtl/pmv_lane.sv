@@ -17,7 +17,6 @@ module pmv_lane (
   logic       scored;
   logic [1:0] shift;
   logic [4:0] point_score;
-  logic [4:0] score;
 
   // Code the circular distance d as (p - e + 2) mod 64, which is 1 to 3 for d <= 1 and 0 or 4 for d = 2
   assign pixel_class = pixel[7:6];
@@ -31,14 +30,9 @@ module pmv_lane (
   assign shift = 2'(apart) + 2'(!high_class);
   assign point_score = scored ? weight >> shift : 5'd0;
 
-  // Register the score, edge 6
+  // Score and accumulate in one cycle, edge 7
   always_ff @(posedge clk) begin
-    score <= point_score;
-  end
-
-  // Accumulate in one cycle, edge 7
-  always_ff @(posedge clk) begin
-    sum <= (restart ? 12'd0 : sum) + 12'(score);
+    sum <= (restart ? 12'd0 : sum) + 12'(point_score);
   end
 
 endmodule

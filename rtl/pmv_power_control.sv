@@ -111,7 +111,8 @@ module pmv_power_control (
     end
   end
 
-  // Drive the domain controls from registers
+  // Drive the domain controls from registers. The switched clock stops an edge before the input gates
+  // close, so that its last pulse has ended and every input of the domain is low from that edge on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pwr_sw_req_q       <= 1'b0;
@@ -124,8 +125,7 @@ module pmv_power_control (
       sw_inputs_enable_q <= (state_next != STATE_OFF) && (state_next != STATE_RELEASE)
                             && (state_next != STATE_REQUEST) && (state_next != STATE_STOP);
       sw_clock_enable_q  <= (state_next == STATE_RESET) || (state_next == STATE_SETTLE)
-                            || (state_next == STATE_ON) || (state_next == STATE_ISOLATE)
-                            || (state_next == STATE_HALT);
+                            || (state_next == STATE_ON) || (state_next == STATE_ISOLATE);
       sw_reset_n_q       <= (state_next == STATE_SETTLE) || (state_next == STATE_ON)
                             || ((state_next == STATE_ISOLATE) && ((state == STATE_SETTLE) || (state == STATE_ON)));
       isolation_open_q   <= state_next == STATE_ON;

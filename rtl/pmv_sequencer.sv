@@ -94,7 +94,17 @@ module pmv_sequencer #(
   logic [7:0]  operand_y;
   logic [8:0]  start_x;
   logic [8:0]  row_y;
-  logic        row_inside;
+
+  logic        bank_valid;
+  logic        bank_first;
+  logic        bank_last;
+  logic        bank_polarity;
+  logic        bank_inside;
+  logic [3:0]  bank_tag;
+  logic [8:0]  bank_start;
+  logic [6:0]  bank_row;
+  logic [5:0]  bank_distance;
+  logic [4:0]  bank_weight;
   logic [6:0]  group_start;
   logic [6:0]  group_shifted;
   logic [2:0]  group_wraps;
@@ -266,11 +276,36 @@ module pmv_sequencer #(
   assign operand_y = (point_swap ? point_dx : point_dy) ^ {8{point_invert_y}};
   assign start_x = {operand_x[7], operand_x} + point_base_x;
   assign row_y = {operand_y[7], operand_y} + point_base_y;
-  assign row_inside = row_y[8:7] == 2'b00;
-  assign group_start = start_x[8:2];
+
+  // Load the bank stage, edge 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+      bank_first <= 1'b0;
+      bank_last <= 1'b0;
+      bank_polarity <= 1'b0;
+      bank_inside <= 1'b0;
+    end else begin
+      bank_valid <= point_valid;
+      bank_first <= point_first;
+      bank_last <= point_last;
+      bank_polarity <= point_polarity;
+      bank_inside <= point_valid && row_y[8:7] == 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_start <= start_x;
+    bank_row <= row_y[6:0];
+    bank_distance <= 6'd2 - point_direction - {point_turn, 4'd0};
+    bank_weight <= point_weight;
+    bank_tag <= point_tag;
+  end
 
   // Address and enable each bank from compares of g0. Bank b holds group 12 c + b, where c counts the
   // thresholds that g0 passes, and is read when that group is one of the GROUPS from g0 on inside the window.
+  assign group_start = bank_start[8:2];
+
   for (genvar b = 0; b < 12; b++) begin : bank
     logic [2:0] passed;
     logic [3:0] needed;
@@ -285,8 +320,8 @@ module pmv_sequencer #(
       assign needed[k] = $signed(group_start) >= FIRST_START && $signed(group_start) <= LAST_START;
     end
 
-    assign bank_address[b] = {row_y[6:0], passed[1], passed[0] ^ passed[1] ^ passed[2]};
-    assign bank_enable[b] = point_valid && row_inside && |needed;
+    assign bank_address[b] = {bank_row, passed[1], passed[0] ^ passed[1] ^ passed[2]};
+    assign bank_enable[b] = bank_inside && |needed;
   end
 
   // Find the bank of g0 for the rotate
@@ -298,7 +333,7 @@ module pmv_sequencer #(
                      + 3'(group_shifted >= 7'd60);
   assign rotate = 4'(group_shifted - 7'd12 * 7'(group_wraps));
 
-  // Load the window stage, edge 2
+  // Load the window stage, edge 3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
@@ -306,21 +341,21 @@ module pmv_sequencer #(
       window_last <= 1'b0;
       window_polarity <= 1'b0;
     end else begin
-      window_valid <= point_valid;
-      window_first <= point_first;
-      window_last <= point_last;
-      window_polarity <= point_polarity;
+      window_valid <= bank_valid;
+      window_first <= bank_first;
+      window_last <= bank_last;
+      window_polarity <= bank_polarity;
     end
   end
 
   always_ff @(posedge clk) begin
-    window_start <= start_x;
-    window_inside <= point_valid && row_inside;
-    window_offset <= start_x[1:0];
+    window_start <= bank_start;
+    window_inside <= bank_inside;
+    window_offset <= bank_start[1:0];
     window_rotate <= rotate;
-    window_distance <= 6'd2 - point_direction - {point_turn, 4'd0};
-    window_weight <= point_weight;
-    window_tag <= point_tag;
+    window_distance <= bank_distance;
+    window_weight <= bank_weight;
+    window_tag <= bank_tag;
   end
 
 endmodule

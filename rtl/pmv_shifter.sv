@@ -58,7 +58,7 @@ module pmv_shifter #(
   logic                      ordered_polarity;
   logic [3:0]                ordered_tag;
 
-  // Align the sideband with the band, edge 3
+  // Align the sideband with the band, edge 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_valid <= 1'b0;
@@ -112,7 +112,7 @@ module pmv_shifter #(
     assign in_columns[i] = $signed(band_start) >= LOWEST && $signed(band_start) <= HIGHEST;
   end
 
-  // Register stage 1, edge 4
+  // Register stage 1, edge 5
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ordered_valid <= 1'b0;
@@ -136,7 +136,7 @@ module pmv_shifter #(
     ordered_tag <= band_tag;
   end
 
-  // Select each lane's pixel and clear the class of a masked lane, edge 5
+  // Select each lane's pixel and clear the class of a masked lane, edge 6
   for (genvar i = 0; i < LANES; i++) begin : lane
     logic [3:0][7:0] candidate;
     logic [7:0]      chosen;

@@ -64,11 +64,6 @@ module pmv_switched #(
   logic                   pixel_polarity;
   logic [3:0]             pixel_tag;
 
-  logic                   score_valid;
-  logic                   score_first;
-  logic                   score_last;
-  logic                   score_polarity;
-  logic [3:0]             score_tag;
   logic [LANES-1:0][11:0] lane_sum;
 
   logic [3:0]             best_row;
@@ -170,25 +165,6 @@ module pmv_switched #(
     .pixel_tag       (pixel_tag)
   );
 
-  // Register the score stage flags, edge 6
-  always_ff @(posedge clk_sw or negedge rst_sw_n) begin
-    if (!rst_sw_n) begin
-      score_valid <= 1'b0;
-      score_first <= 1'b0;
-      score_last <= 1'b0;
-      score_polarity <= 1'b0;
-    end else begin
-      score_valid <= pixel_valid;
-      score_first <= pixel_first;
-      score_last <= pixel_last;
-      score_polarity <= pixel_polarity;
-    end
-  end
-
-  always_ff @(posedge clk_sw) begin
-    score_tag <= pixel_tag;
-  end
-
   // Score and accumulate in the lanes
   for (genvar i = 0; i < LANES; i++) begin : lane
     pmv_lane u_lane (
@@ -196,7 +172,7 @@ module pmv_switched #(
       .pixel         (lane_pixel[i]),
       .distance_base (pixel_distance),
       .weight        (pixel_weight),
-      .restart       (score_first),
+      .restart       (pixel_first),
       .sum           (lane_sum[i])
     );
   end
@@ -207,7 +183,7 @@ module pmv_switched #(
   always @(posedge clk_sw or negedge rst_sw_n) begin
     if (!rst_sw_n) begin
     end else begin
-      read_to_accumulate : assert (!score_valid || cycle_tag - score_tag == 4'd7);
+      read_to_accumulate : assert (!pixel_valid || cycle_tag - pixel_tag == 4'd7);
     end
   end
 
@@ -219,7 +195,7 @@ module pmv_switched #(
     .rst_n          (rst_sw_n),
     .check_start    (check_start),
     .first_rotation (first_rotation),
-    .pass_end       (score_last && !score_polarity),
+    .pass_end       (pixel_last && !pixel_polarity),
     .lane_sum       (lane_sum),
     .best_rotation  (result_rotation),
     .best_row       (best_row),
@@ -235,8 +211,8 @@ module pmv_switched #(
     .clk          (clk_sw),
     .rst_n        (rst_sw_n),
     .check_start  (check_start),
-    .score_valid  (score_polarity),
-    .score_last   (score_last),
+    .score_valid  (pixel_polarity),
+    .score_last   (pixel_last),
     .lane_sum     (lane_sum[0]),
     .polarity     (result_polarity),
     .margin       (result_margin),
