@@ -10,6 +10,10 @@ load_stage $::build/$::env(ECO_INPUT).odb
 set block [block]
 set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
 
+# Keep a copy of every routed wire before the extraction reorders them
+source [file join [file dirname [info script]] eco_wires.tcl]
+keep_routed_wires
+
 # Extract the routes and scale the capacitance to each corner. The kit's
 # extraction rules are nominal, and the corners take the spread of its other
 # rule sets.
@@ -143,10 +147,11 @@ connect_supplies
 remove_fillers
 
 # Put diodes on the nets whose routes come near the antenna rule, judged on the
-# routes themselves, with a wider margin than at global route, since the
-# routes come out different when every net is routed again
+# routes themselves, with a wider margin than at global route, since the nets
+# that the ECO changes are routed again. Diodes alone, since a jumper changes
+# no pin and the kept wire would come back without it.
 check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT)_before.rpt
-repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin)
+repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
 
 set before {}
 foreach inst [$block getInsts] {
@@ -217,31 +222,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 report_worst_slack -max
 report_worst_slack -min
 
-# Route every signal net again in detail, from its guide. The detailed router
-# misreads wires that it wrote itself: it pairs a point with an explicit
-# extension, at an SRAM pin or a port, with the start of the segment before it
-# (DRT-1010), and with those nets rerouted it still read back 368,639
-# violations from the routes of the first full pass. So no routed wire is kept.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO: the wires of $destroyed nets taken up"
-
-# Repair antennas on the global routes as well, as the global route stage does,
-# with diodes alone: on the first round's routes a jumper's new global route
-# stopped the run with GRT-0232 (congestion), although the routes had no
-# overflow, so congestion does not stop it either
-repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin) -diode_only -allow_congestion
-
-# Fill the rows again, without decap cells, and route
-filler_placement $::flow(fill_cells)
-join_new_cells_to_regions
-connect_supplies
-detailed_route -output_drc $::env(REPORTS)/$::env(ECO_OUTPUT)_drc.rpt -or_seed 1 -droute_end_iter $::flow(route_iterations) \
-  -drc_report_iter_step 10 -verbose 1
+# Route the nets that the ECO changed and those whose kept wire the router
+# would misread, with every other routed wire put back as it was
+route_changed_nets {}
 check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT).rpt
 save_stage $::env(ECO_OUTPUT)
