@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # Inputs
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC ?= $(CURDIR)/constraints/wrasse_pmv_flow.sdc
-THREADS ?= 12
+THREADS ?= 8
 
 # Build folders
 FLOW_BUILD ?= $(CURDIR)/build/flow
@@ -136,7 +136,7 @@ $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_glo
 # Timing and antenna ECO on the extracted routes, routed again in detail. One
 # round: a second round on its routes made setup worse (runs/second_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
-	$(call input_stamp,$< flow/eco.tcl $(COMMON_TCL) $(call settings,route eco))
+	$(call input_stamp,$< flow/eco.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route eco))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
