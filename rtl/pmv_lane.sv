@@ -3,7 +3,6 @@
 module pmv_lane (
   input  logic        clk,
   input  logic [7:0]  pixel,
-  input  logic [5:0]  distance_base,
   input  logic [4:0]  weight,
   input  logic        restart,
   output logic [11:0] sum
@@ -18,9 +17,9 @@ module pmv_lane (
   logic [1:0] shift;
   logic [4:0] point_score;
 
-  // Code the circular distance d as (p - e + 2) mod 64, which is 1 to 3 for d <= 1 and 0 or 4 for d = 2
+  // Read the circular distance d, coded as (p - e + 2) mod 64, which is 1 to 3 for d <= 1 and 0 or 4 for d = 2
   assign pixel_class = pixel[7:6];
-  assign distance_code = pixel[5:0] + distance_base;
+  assign distance_code = pixel[5:0];
   assign close = distance_code[5:3] == 3'd0 && distance_code[2:0] >= 3'd1 && distance_code[2:0] <= 3'd3;
   assign apart = distance_code[5:3] == 3'd0 && distance_code[1:0] == 2'd0;
 

@@ -18,7 +18,6 @@ module pmv_shifter #(
   input  logic                  window_polarity,
   input  logic [3:0]            window_tag,
   output logic [LANES-1:0][7:0] lane_pixel,
-  output logic [5:0]            pixel_distance,
   output logic [4:0]            pixel_weight,
   output logic                  pixel_valid,
   output logic                  pixel_first,
@@ -103,8 +102,8 @@ module pmv_shifter #(
   end
 
   // Mask the lanes outside the window, 0 <= x0 + i <= 191, from the band start
-  // that the address stage computed. The compare follows the add a stage later,
-  // since the two together did not fit one cycle at the slow corner.
+  // that the address stage computed. The compare follows the add three edges
+  // later, since the two together did not fit one cycle at the slow corner.
   for (genvar i = 0; i < LANES; i++) begin : column
     localparam logic signed [8:0] LOWEST = 9'(-i);
     localparam logic signed [8:0] HIGHEST = 9'(191 - i);
@@ -136,7 +135,10 @@ module pmv_shifter #(
     ordered_tag <= band_tag;
   end
 
-  // Select each lane's pixel and clear the class of a masked lane, edge 6
+  // Select each lane's pixel, clear the class of a masked lane and code the
+  // distance to the point's direction, edge 6. The distance add sits here,
+  // ahead of the lane pixel register, so that the lane's score and accumulate
+  // cycle carries no broadcast of the direction.
   for (genvar i = 0; i < LANES; i++) begin : lane
     logic [3:0][7:0] candidate;
     logic [7:0]      chosen;
@@ -145,7 +147,7 @@ module pmv_shifter #(
     assign chosen = candidate[ordered_offset];
 
     always_ff @(posedge clk) begin
-      lane_pixel[i] <= {chosen[7:6] & {2{ordered_mask[i]}}, chosen[5:0]};
+      lane_pixel[i] <= {chosen[7:6] & {2{ordered_mask[i]}}, chosen[5:0] + ordered_distance};
     end
   end
 
@@ -164,7 +166,6 @@ module pmv_shifter #(
   end
 
   always_ff @(posedge clk) begin
-    pixel_distance <= ordered_distance;
     pixel_weight <= ordered_weight;
     pixel_tag <= ordered_tag;
   end

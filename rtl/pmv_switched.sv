@@ -56,7 +56,6 @@ module pmv_switched #(
   logic [3:0]             first_rotation;
 
   logic [LANES-1:0][7:0]  lane_pixel;
-  logic [5:0]             pixel_distance;
   logic [4:0]             pixel_weight;
   logic                   pixel_valid;
   logic                   pixel_first;
@@ -156,7 +155,6 @@ module pmv_switched #(
     .window_polarity (window_polarity),
     .window_tag      (window_tag),
     .lane_pixel      (lane_pixel),
-    .pixel_distance  (pixel_distance),
     .pixel_weight    (pixel_weight),
     .pixel_valid     (pixel_valid),
     .pixel_first     (pixel_first),
@@ -170,7 +168,6 @@ module pmv_switched #(
     pmv_lane u_lane (
       .clk           (clk_sw),
       .pixel         (lane_pixel[i]),
-      .distance_base (pixel_distance),
       .weight        (pixel_weight),
       .restart       (pixel_first),
       .sum           (lane_sum[i])
