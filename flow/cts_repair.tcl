@@ -112,7 +112,7 @@ estimate_parasitics -placement
 # Repair slew and setup, so that the SRAM inputs show the slack that the lead
 # can take
 set_max_transition $::flow(max_transition) [current_design]
-repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(slew_margin)
+repair_design
 repair_timing -setup -skip_last_gasp -skip_gate_cloning
 join_new_cells_to_regions
 connect_supplies
@@ -128,7 +128,7 @@ report_clock_latencies "after the SRAM clock lead"
 # Repair setup again, then hold at both corners, then the slews that they leave
 repair_timing -setup -skip_last_gasp -skip_gate_cloning
 repair_timing -hold -hold_margin $::flow(hold_margin) -skip_gate_cloning
-repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(slew_margin)
+repair_design
 join_new_cells_to_regions
 connect_supplies
 detailed_placement

@@ -136,14 +136,16 @@ for {set k 0} {$k < 6} {incr k} {
 
 # Place row C with the two edge banks about the core's centre and the feature
 # bank east of them. Every window bank's address comes from the edge banks'
-# point register, so the centre keeps the farthest bank closest.
+# point register, so the centre keeps the farthest bank closest. The gaps
+# between them carry the switched clock and the memory port from the strip to
+# channel 0.
 set centre [expr {$x0 + $core_width / 2.0}]
 set edge_width [microns [[[macro_named {edge_bank\[0\]\.}] getMaster] getWidth]]
-set x [expr {$centre - $::flow(macro_halo) - $edge_width}]
+set x [expr {$centre - $::flow(row_c_gap) / 2.0 - $edge_width}]
 foreach pattern {{edge_bank\[0\]\.} {edge_bank\[1\]\.} {(^|\.)feature_bank(\.|$)}} {
   set inst [macro_named $pattern]
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $row_c_y] -orientation R0
-  set x [expr {$x + [microns [[$inst getMaster] getWidth]] + 2 * $::flow(macro_halo)}]
+  set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $::flow(row_c_gap)}]
 }
 
 foreach inst $macros {

@@ -72,13 +72,15 @@ foreach inst [$block getInsts] {
 }
 
 # Place the cells, then the pins against them, then the cells again, the second
-# time weighting the nets of the paths that miss most at the slow corner. The
-# placer's trial repairs are undone, since their cells would join no region;
-# the placement stage repairs in the regions.
+# time weighting the nets of the paths that miss most at the slow corner and
+# spreading the cells where its trial routes crowd. Without the spreading, the
+# channel under row C's centre reached 63% density and the global router took
+# nets millimetres around it. The placer's trial repairs are undone, since
+# their cells would join no region; the placement stage repairs in the regions.
 global_placement -skip_io -density $::flow(place_density)
 constrain_pins
 place_pins -hor_layers $::flow(pin_layer_horizontal) -ver_layers $::flow(pin_layer_vertical) -corner_avoidance 0
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $::flow(place_density)
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::flow(place_density)
 foreach flop $captured {
   $flop setPlacementStatus PLACED
 }

@@ -15,7 +15,7 @@ connect_supplies
 # Repair slew, capacitance and fanout. A tighter slew limit than the kit's
 # makes repair_design buffer the long channel wires before timing repair.
 set_max_transition $::flow(max_transition) [current_design]
-repair_design -slew_margin $::flow(slew_margin) -cap_margin $::flow(slew_margin)
+repair_design
 join_new_cells_to_regions
 connect_supplies
 detailed_placement

@@ -39,10 +39,11 @@ set ::flow(corner_capacitance) {slow 1.12 fast 0.88}
 set ::flow(ocv_derate) 0.05
 set ::flow(max_transition) 0.8
 
-# Slew and capacitance margin in percent of each limit for the repairs before
-# detailed routing. Without it, buf_1 fanout buffers at the edge banks' mask
-# and address pins met the SRAMs' 0.595 ns limit on the estimates and missed it
-# by 0.03 ns on the routes.
+# Slew and capacitance margin in percent of each limit for the repairs on the
+# global routes. Without it, buf_1 fanout buffers at the edge banks' mask and
+# address pins met the SRAMs' 0.595 ns limit on the estimates and missed it by
+# 0.03 ns on the routes. At placement the margin buffered more nets across the
+# macro rows, and the global routes took longer detours.
 set ::flow(slew_margin) 20
 
 # Cells that repair must not pick: the platform's, and every scan flop but the

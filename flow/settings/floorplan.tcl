@@ -20,6 +20,11 @@ set ::flow(min_bank_gap) 20.0
 set ::flow(macro_halo) 10.0
 set ::flow(min_row_width) 40.0
 
+# Gap between the macros of row C. At 20 um the global router took the
+# switched clock and the memory port's nets from the strip to channel 0 up to
+# 3 mm around the row.
+set ::flow(row_c_gap) 60.0
+
 # Pins
 set ::flow(pin_layer_horizontal) Metal3
 set ::flow(pin_layer_vertical) Metal4
