@@ -70,3 +70,8 @@ test-layout-checks:
 	$(call expect_failure,check_regions,wrong_supply,\
 		CHECK_DB=$(LAYOUT_CASES)/wrong_supply.odb $(LAYOUT_OPENROAD) scripts/check_regions.tcl,\
 		$$(sed -n 's/^wrong_supply: \(.*\) VDD now on VDD_AON/\1/p' $(LAYOUT_CASES)/wrong_supply.case.log) in sw has VDD on VDD_AON)
+	CASE_INPUT=$(LAYOUT_CASE_DB) CASE_OUTPUT=$(LAYOUT_CASES)/late_sram_clock.odb $(LAYOUT_OPENROAD) tests/cases/late_sram_clock.tcl
+	$(call expect_failure,report_clocks,late_sram_clock,\
+		CLOCK_DB=$(LAYOUT_CASES)/late_sram_clock.odb CLOCK_CORNER=slow CLOCK_OUTPUT=$(LAYOUT_CASES) CLOCK_SPEF= \
+		$(LAYOUT_OPENROAD) scripts/report_clocks.tcl,\
+		SRAM clocks outside the planned lead)

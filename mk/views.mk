@@ -103,12 +103,13 @@ $(UPF_VIEW): $(wildcard upf/wrasse_pmv.upf)
 report-clocks: $(if $(filter spef,$(CLOCK_PARASITICS)),$(SPEF_VIEWS))
 	@test -f $(CLOCK_DB) || { echo "$@: $(CLOCK_DB) is missing"; exit 1; }
 	@mkdir -p $(CLOCK_REPORT)
-	for corner in $(VIEW_CORNERS); do \
+	@status=0; for corner in $(VIEW_CORNERS); do \
 		CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_CORNER=$$corner CLOCK_OUTPUT=$(CLOCK_REPORT) \
 		CLOCK_SPEF=$(if $(filter spef,$(CLOCK_PARASITICS)),$(VIEWS)/wrasse_pmv_$$corner.spef) \
-		$(OPENROAD) scripts/report_clocks.tcl 2>&1 | tee $(CLOCK_REPORT)/clocks_$$corner.log; \
-	done
-	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/clocks_$(corner).csv) > $(CLOCK_REPORT)/clocks.csv
+		$(OPENROAD) scripts/report_clocks.tcl 2>&1 | tee $(CLOCK_REPORT)/clocks_$$corner.log || status=1; \
+	done; \
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/clocks_$(corner).csv) > $(CLOCK_REPORT)/clocks.csv; \
 	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEW_CORNERS),$(CLOCK_REPORT)/sram_lead_$(corner).csv) \
-		> $(CLOCK_REPORT)/sram_lead.csv
-	$(call print_written,$(CLOCK_REPORT)/clocks.csv $(CLOCK_REPORT)/sram_lead.csv)
+		> $(CLOCK_REPORT)/sram_lead.csv; \
+	for file in $(CLOCK_REPORT)/clocks.csv $(CLOCK_REPORT)/sram_lead.csv; do echo "wrote $$file"; done; \
+	exit $$status

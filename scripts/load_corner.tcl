@@ -56,10 +56,10 @@ proc load_corner {corner database {spef ""}} {
     read_spef $spef
     report_parasitic_annotation
     set ::parasitics "extracted, [file tail $spef]"
-  } elseif {$guided} {
-    estimate_parasitics -global_routing
+  } elseif {$guided && ![catch {estimate_parasitics -global_routing}]} {
     set ::parasitics "estimated from the global routes"
   } else {
+    # A saved database keeps its guides but not the router's state
     estimate_parasitics -placement
     set ::parasitics "estimated from the placement"
   }

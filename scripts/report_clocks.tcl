@@ -157,3 +157,23 @@ close $leads
 puts [format "SRAM clock lead at the %s corner: min %.3f  mean %.3f  max %.3f ns" $corner \
   [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 puts "wrote [file join $output clocks_$corner.csv] and [file join $output sram_lead_$corner.csv]"
+
+# Hold every SRAM's lead at the slow corner to the specification's band
+set lead_low 0.0
+set lead_high 0.45
+if {$corner == "slow"} {
+  set outside 0
+  foreach row $rows {
+    lassign $row name arrival
+    set lead [expr {$switched_mean - $arrival}]
+    if {$lead < $lead_low || $lead > $lead_high} {
+      puts [format "report_clocks: %s leads by %.3f ns, outside %.2f to %.2f ns" $name $lead $lead_low $lead_high]
+      incr outside
+    }
+  }
+  if {$outside} {
+    puts "report_clocks: FAIL, $outside SRAM clocks outside the planned lead"
+    exit 1
+  }
+  puts [format "report_clocks: every SRAM clock leads by %.2f to %.2f ns at the slow corner" $lead_low $lead_high]
+}
