@@ -2,7 +2,7 @@
 
 FINAL_DB ?= build/flow/9_final.odb
 FINAL_GDS ?= build/flow/9_final.gds
-VIEWS := $(CURDIR)/build/views
+VIEWS ?= $(CURDIR)/build/views
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CORNERS := slow typical fast
 VIEW_POWER_MODES := func func_off
@@ -66,7 +66,7 @@ $(VIEWS)/wrasse_pmv_%.spef: $(wildcard $(FINAL_DB)) scripts/views/write_spef.tcl
 # corners loaded the fast model takes the slow corner's delays
 define lib_view
 $(VIEWS)/wrasse_pmv_$(1)_$(2).lib: $(VIEWS)/wrasse_pmv_$(2).spef $(wildcard $(FINAL_DB)) $(call MODE_SDC,$(1)) \
-		scripts/views/write_lib.tcl $(VIEW_TCL)
+		scripts/views/write_lib.tcl scripts/views/port_timing.tcl $(VIEW_TCL)
 	$$(call require_input,$(FINAL_DB))
 	VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS)/wrasse_pmv_$(2).spef \
 		VIEW_OUTPUT=$$@ $$(OPENROAD) scripts/views/write_lib.tcl 2>&1 | tee $(VIEW_LOGS)/lib_$(1)_$(2).log
@@ -113,3 +113,103 @@ report-clocks: $(if $(filter spef,$(CLOCK_PARASITICS)),$(SPEF_VIEWS))
 		> $(CLOCK_REPORT)/sram_lead.csv; \
 	for file in $(CLOCK_REPORT)/clocks.csv $(CLOCK_REPORT)/sram_lead.csv; do echo "wrote $$file"; done; \
 	exit $$status
+
+# View checks. Each view is read back and compared with the final database,
+# one corner and mode a session, and every check runs even after a failure.
+VIEW_CHECKS := $(VIEWS)/checks
+VIEW_FACTS := $(VIEW_CHECKS)/database.txt
+VIEW_CASES := $(VIEW_CHECKS)/cases
+VIEW_STA := sta -no_init -no_splash -exit
+HANDOFF_VIEWS := $(GDS_VIEW) $(LEF_VIEW) $(LIB_VIEWS) $(NETLIST_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS) $(UPF_VIEW)
+
+# Largest difference between a model arc and flat timing, in ns. It holds a
+# model error at the chip to a fifth of the 50 ps hold uncertainty.
+VIEW_TOLERANCE ?= 0.010
+
+VIEW_TIMING_CHECKS := $(foreach mode,$(VIEW_POWER_MODES),$(foreach corner,$(VIEW_CORNERS),view-check-lib.$(mode).$(corner)))
+VIEW_SDC_CHECKS := $(foreach mode,$(VIEW_SDC_MODES),view-check-sdc.$(mode))
+
+# The checks of each power state, corner and mode are pattern rules, which a
+# phony target cannot use
+.PHONY: check-views view-checks view-check-files view-check-facts view-check-database view-check-gds \
+	view-check-netlist test-check-views
+
+check-views:
+	@rm -rf $(VIEW_CHECKS)
+	@mkdir -p $(VIEW_CHECKS)
+	@echo "check-views: checking the views in $(VIEWS) against $(FINAL_DB)"
+	@$(MAKE) --no-print-directory -k view-checks || { \
+		echo "check-views: FAIL in $$(cd $(VIEW_CHECKS) && ls *.failed 2>/dev/null | sed "s/.failed$$//" | xargs)"; \
+		exit 1; }
+	@echo "check-views: PASS, every view matches the database"
+
+view-checks: view-check-files view-check-database view-check-gds view-check-netlist $(VIEW_TIMING_CHECKS) $(VIEW_SDC_CHECKS)
+
+# Run a check into its log, and leave a mark when it fails
+define view_check
+	@echo "check-views: running $(1)"
+	@$(2) 2>&1 | tee $(VIEW_CHECKS)/$(1).log && ! grep -q '^Error' $(VIEW_CHECKS)/$(1).log || \
+		{ touch $(VIEW_CHECKS)/$(1).failed; echo "check-views: $(1) failed"; exit 1; }
+endef
+
+view-check-files:
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+		if [ -s $$view ]; then echo "check-views: found $$view"; \
+		else echo "check-views: FAIL, $$view is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then touch $(VIEW_CHECKS)/files.failed; exit 1; fi
+
+view-check-facts:
+	$(call view_check,facts,env VIEW_DB=$(abspath $(FINAL_DB)) VIEW_FACTS=$(VIEW_FACTS) \
+		$(OPENROAD) scripts/views/database_facts.tcl)
+
+view-check-database:
+	$(call view_check,database,env VIEW_DB=$(abspath $(FINAL_DB)) VIEW_LEF=$(LEF_VIEW) \
+		VIEW_NETLIST=$(VIEWS)/wrasse_pmv $(OPENROAD) scripts/views/check_database.tcl)
+
+view-check-gds: view-check-facts
+	$(call view_check,gds,$(PYTHON_EXE) scripts/views/check_gds.py $(GDS_VIEW) $(VIEW_FACTS))
+
+view-check-netlist: view-check-facts
+	$(call view_check,netlist,env VIEW_FACTS=$(VIEW_FACTS) VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v \
+		$(VIEW_STA) scripts/views/check_netlist_link.tcl)
+
+# Flat timing in one session and the model in another, for each power state
+# and corner, with the same parasitics and constraints
+view_mode = $(word 1,$(subst ., ,$(1)))
+view_corner = $(word 2,$(subst ., ,$(1)))
+
+view-check-lib.%: view-check-facts
+	$(call view_check,flat_$(subst .,_,$*),env VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=$(call view_mode,$*) \
+		VIEW_CORNER=$(call view_corner,$*) VIEW_SPEF=$(VIEWS)/wrasse_pmv_$(call view_corner,$*).spef \
+		VIEW_FIGURES=$(VIEW_CHECKS)/flat_$(subst .,_,$*).txt $(OPENROAD) scripts/views/check_timing_flat.tcl)
+	$(call view_check,lib_$(subst .,_,$*),env VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+		VIEW_LIB=$(VIEWS)/wrasse_pmv_$(subst .,_,$*).lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_FIGURES=$(VIEW_CHECKS)/flat_$(subst .,_,$*).txt VIEW_FACTS=$(VIEW_FACTS) \
+		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl)
+
+view-check-sdc.%:
+	$(call view_check,sdc_$*,env VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=$* VIEW_SDC=$(VIEWS)/wrasse_pmv_$*.sdc \
+		VIEW_SPEF=$(VIEWS)/wrasse_pmv_slow.spef $(OPENROAD) scripts/views/check_sdc.tcl)
+
+# The view checks must fail on an abstract with one pin moved and on a model
+# with one setup check changed
+test-check-views: LAYOUT_CASES = $(VIEW_CASES)
+test-check-views:
+	@mkdir -p $(VIEW_CASES)
+	CASE_INPUT=$(LEF_VIEW) CASE_OUTPUT=$(VIEW_CASES)/moved_lef_pin.lef tclsh tests/cases/moved_lef_pin.tcl | \
+		tee $(VIEW_CASES)/moved_lef_pin.case.log
+	$(call expect_failure,check_database,moved_lef_pin,\
+		VIEW_DB=$(abspath $(FINAL_DB)) VIEW_LEF=$(VIEW_CASES)/moved_lef_pin.lef VIEW_NETLIST=$(VIEWS)/wrasse_pmv \
+		$(OPENROAD) scripts/views/check_database.tcl,\
+		pin $$(sed -n 's/^moved_lef_pin: moved \(\S*\) on.*/\1/p' $(VIEW_CASES)/moved_lef_pin.case.log) is)
+	CASE_INPUT=$(VIEWS)/wrasse_pmv_func_slow.lib CASE_OUTPUT=$(VIEW_CASES)/changed_lib_arc.lib \
+		tclsh tests/cases/changed_lib_arc.tcl
+	$(MAKE) --no-print-directory view-check-facts VIEW_CHECKS=$(VIEW_CASES)
+	VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=func VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/wrasse_pmv_slow.spef \
+		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt $(OPENROAD) scripts/views/check_timing_flat.tcl
+	$(call expect_failure,check_lib,changed_lib_arc,\
+		VIEW_MODE=func VIEW_CORNER=slow VIEW_LIB=$(VIEW_CASES)/changed_lib_arc.lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt VIEW_FACTS=$(VIEW_CASES)/database.txt \
+		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl,\
+		pix_valid rise setup differs by -0.5000 ns)
