@@ -221,6 +221,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # Sign-off groups that need only the sources
 SIGNOFF_CONFIG := signoff/wrasse_pmv.toml
+
+# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
@@ -240,7 +243,7 @@ OWN_CHECKS := scan-shift four-state-rtl four-state-netlist powered-off check-reg
 .PHONY: signoff own-checks
 signoff: $(FLOW_BUILD)/9_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wrasse_pmv -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wrasse_pmv -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -101,7 +101,7 @@ proc delay_sram_clocks {} {
       foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
         set net [$leaf_input getNet]
         set leaf [$leaf_input getInst]
-        set name "clkdly_[string map {. _ [ _ ] _ \\ ""} [plain_name $inst]]_[llength $cells]"
+        set name "clkdly_$::env(ECO_OUTPUT)_[string map {. _ [ _ ] _ \\ ""} [plain_name $inst]]_[llength $cells]"
         set master [[ord::get_db] findMaster $cell]
         set delay [odb::dbInst_create $block $master $name]
         $delay setLocation {*}[$leaf getLocation]

@@ -112,8 +112,8 @@ proc misread_wire {wire} {
   return 0
 }
 
-# Take up every signal wire, as the antenna repair on the global routes needs.
-# The kept copies stay aside.
+# Take up every signal wire, reordered by the extraction, so that the kept
+# copies can take their place
 proc take_up_wires {} {
   set taken 0
   foreach net [[block] getNets] {
@@ -169,10 +169,6 @@ proc take_up_misread_wires {} {
 proc route_changed_nets {touched} {
   set start [clock seconds]
   take_up_wires
-
-  # Repair antennas on the global routes, with diodes alone and past
-  # congestion, as before. A net that gets a diode here is routed again.
-  repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin) -diode_only -allow_congestion
 
   # Fill the rows again, without decap cells
   filler_placement $::flow(fill_cells)
