@@ -1,3 +1,3 @@
 # Placement settings
 
-set ::flow(place_density) 0.60
+set ::flow(place_density) 0.45
