@@ -113,13 +113,13 @@ proc delay_sram_clocks {} {
         $leaf_input disconnect
         $leaf_input connect $new_net
         set now [expr {[pin_arrival $pin] - $start}]
-        if {$now <= $want + $::flow(sram_skew_step)} {
+        if {$now > $added && $now <= $want + $::flow(sram_skew_step)} {
           set added $now
           lappend cells $cell
           set placed 1
           break
         }
-        # Too long: take the cell out again
+        # Too long, or no later at all: take the cell out again
         $leaf_input disconnect
         $leaf_input connect $net
         odb::dbInst_destroy $delay
