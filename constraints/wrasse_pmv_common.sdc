@@ -89,3 +89,10 @@ set_false_path -hold -from [get_ports pwr_sw_ack]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports pwr_sw_req]
 # Drop hold on the request, which the board does not sample with a clock.
 set_false_path -hold -to [get_ports pwr_sw_req]
+# Time nothing from the register of the switched domain's input gates. It rises
+# at power-up sixteen edges before the switched reset is released and falls at
+# power-down an edge after the reset is asserted, so every register that it
+# reaches through the gates is in reset at the next edge, and the registers
+# without reset hold pipeline data that reset valid bits qualify. The bench
+# checks the order at every edge (wrasse_pmv_tb.sv, input gates' enable).
+set_false_path -from [get_cells u_power_control.sw_inputs_enable_q*]
