@@ -237,7 +237,7 @@ ci-early: global_place
 
 # Whole sign-off on the final layout, then the project's own checks. The own
 # checks run even where the command fails, and make fails if either did.
-OWN_CHECKS := scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
+OWN_CHECKS := prove-inputs-gate scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
 	check-utilization check-tm2 report-ir report-clocks
 
 .PHONY: signoff own-checks
@@ -250,4 +250,4 @@ signoff: $(FLOW_BUILD)/9_final.gds
 own-checks: $(OWN_CHECKS)
 
 # The test command of the project
-ci: ci-function ci-flow ci-early
+ci: ci-function prove-inputs-gate ci-flow ci-early

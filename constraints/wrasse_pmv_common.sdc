@@ -93,6 +93,6 @@ set_false_path -hold -to [get_ports pwr_sw_req]
 # at power-up sixteen edges before the switched reset is released and falls at
 # power-down an edge after the reset is asserted, so every register that it
 # reaches through the gates is in reset at the next edge, and the registers
-# without reset hold pipeline data that reset valid bits qualify. The bench
-# checks the order at every edge (wrasse_pmv_tb.sv, input gates' enable).
+# without reset hold pipeline data that reset valid bits qualify. The order is
+# proved on the controller (tests/formal/inputs_gate_order.sv).
 set_false_path -from [get_cells u_power_control.sw_inputs_enable_q*]

@@ -177,18 +177,6 @@ module wrasse_pmv_tb;
   always @(posedge clk_ahb)
     ahb_cycle <= ahb_cycle + 1;
 
-  // Check that the input gates' enable changes only with the switched reset
-  // asserted, which the constraints' false path from its register rests on
-  logic previous_inputs_enable;
-
-  always @(negedge clk_pix) begin
-    if (test_mode === 1'b0 && previous_inputs_enable !== 1'bx
-        && dut.u_power_control.sw_inputs_enable_q !== previous_inputs_enable && dut.sw_reset_n !== 1'b0)
-      fail($sformatf("input gates' enable changed to %b with the switched reset released",
-                     dut.u_power_control.sw_inputs_enable_q));
-    previous_inputs_enable = dut.u_power_control.sw_inputs_enable_q;
-  end
-
   // Give up when a run hangs
   initial begin
     #1;
