@@ -57,7 +57,7 @@ place: $(FLOW_BUILD)/5_2_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
-eco: $(FLOW_BUILD)/8_1_eco.odb
+eco: $(FLOW_BUILD)/8_2_eco.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -133,19 +133,26 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna ECO on the extracted routes, routed again in detail. One
-# round: a second round on its routes made setup worse (runs/second_pass.rst).
+# Timing and antenna ECO on the extracted routes, in two rounds. Each keeps the
+# routed wires that it does not change, so the second repairs what the first
+# round's new routes left (runs/third_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
 	$(call input_stamp,$< flow/eco.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route eco))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
 
+$(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
+	$(call input_stamp,$<)
+
+$(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
+	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
+
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_1_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
