@@ -7,6 +7,8 @@ SHELL := /bin/bash
 # Inputs
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC ?= $(CURDIR)/constraints/wrasse_pmv_flow.sdc
+# The flow's constraints and the shared ones that they source
+FLOW_SDC_FILES := $(FLOW_SDC) $(CURDIR)/constraints/wrasse_pmv_common.sdc
 THREADS ?= 8
 
 # Build folders
@@ -63,7 +65,7 @@ gds: $(FLOW_BUILD)/9_final.gds
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call input_stamp,$(RTL_FILES) $(FLOW_SDC) flow/config.mk flow/synth_keep.tcl flow/synth.tcl scripts/count_cells.tcl)
+	$(call input_stamp,$(RTL_FILES) $(FLOW_SDC_FILES) flow/config.mk flow/synth_keep.tcl flow/synth.tcl scripts/count_cells.tcl)
 
 $(SYNTH_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -77,7 +79,7 @@ $(SYNTH_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 
 # Floorplan, scan, grid
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call input_stamp,$< flow/floorplan.tcl $(COMMON_TCL) $(call settings,floorplan) $(FLOW_SDC))
+	$(call input_stamp,$< flow/floorplan.tcl $(COMMON_TCL) $(call settings,floorplan) $(FLOW_SDC_FILES))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH_RESULTS)/1_synth.odb
 	$(call openroad_stage,floorplan)
