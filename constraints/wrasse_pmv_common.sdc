@@ -89,10 +89,11 @@ set_false_path -hold -from [get_ports pwr_sw_ack]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports pwr_sw_req]
 # Drop hold on the request, which the board does not sample with a clock.
 set_false_path -hold -to [get_ports pwr_sw_req]
-# Time nothing from the register of the switched domain's input gates. It rises
-# at power-up sixteen edges before the switched reset is released and falls at
-# power-down an edge after the reset is asserted, so every register that it
-# reaches through the gates is in reset at the next edge, and the registers
-# without reset hold pipeline data that reset valid bits qualify. The order is
-# proved on the controller (tests/formal/inputs_gate_order.sv).
-set_false_path -from [get_cells u_power_control.sw_inputs_enable_q*]
+# Time no path from the register of the switched domain's input gates through
+# the gates; its scan path stays timed. The register rises at power-up sixteen
+# edges before the switched reset is released and falls at power-down an edge
+# after the reset is asserted, so every register that it reaches through the
+# gates is in reset at the next edge, and the registers without reset hold
+# pipeline data that reset valid bits qualify. The order is proved on the
+# controller (tests/formal/inputs_gate_order.sv).
+set_false_path -from [get_cells u_power_control.sw_inputs_enable_q*] -through [get_pins u_isolation.*.u_cell/B]
