@@ -3,7 +3,9 @@ Wrasse-PMV design review
 
 Each row below is a fault of the block's architecture, shown by a concrete case that fails, with the fix that the Wrasse-PMV
 specification and the Wrasse-PMV interface document now make and the test or run that covers it. R1 to R11 are the findings of
-the review of the architecture before design work. S1 to S6 were found on a second reading of it.
+the review of the architecture before design work. S1 to S6 were found on a second reading of it. T1 to T5 come from the review
+of the bank stage and the earlier stop of the switched clock, two changes made after the RTL freeze for a routed setup miss and for
+R3.
 
 Tests are named as testbench runs (bench, selected with ``+test=NAME``), cases of the reference model (model), flow scripts, and
 records in ``runs/``. The bench runs are the twelve of ``design.json``. Results on the routed design are in ``runs/first_full_pass.rst``.
@@ -45,9 +47,9 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - Isolation closes on the third ``clk_pix`` edge after the fall, and the board keeps ``VDD_SW`` in range for at least
        100 ns after it drops ``pwr_sw_ack``. The window leaves unchecked.
      - powered-off four-state simulation of the final netlist: rail cut without a request, every cell in ``sw`` X from 100 ns
-       after the fall, no X on any output (``make powered-off``: outputs known and the verdict unchecked and on time, but the
-       run fails on ``clk_sw`` high for the half period after edge D + 2, listed as open). Bench ``rail``: the same cut during a check, verdict unchecked and on
-       time.
+       after the fall, no X on any output (``make powered-off``, passing on run 3f of the third pass since the switched clock
+       stops with the switched reset at D + 1, an edge before the input gates close). Bench ``rail``: the same cut during a
+       check, verdict unchecked and on time.
    * - R4
      - With every AHB input registered at its pin, the response in the first data-phase cycle came from the cycle before. An
        IDLE transfer got a wait state or a read completed before its data, and the two-cycle ERROR could not start in time.
@@ -102,10 +104,11 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - An SRAM clock advance of 0.5 ns helps ``A_DOUT`` (0.7 ns of slack) and the input hold (0.85 ns for the address, 1.07 ns
        for data and mask at the slow corner) but takes 0.5 ns from the address path, which has only 0.7 to 1.0 ns.
      - medium
-     - An advance of about 0.3 ns, bounded by the address path's slack, an address stage kept to an add and a compare, and delay
-       cells for the hold that remains.
+     - An advance of about 0.3 ns, bounded by the address path's slack, and delay cells for the hold that remains. The bank
+       stage (T1) leaves the window banks' address path the compares and the wire alone.
      - placed timing at the slow corner in ``runs/trial_place.rst``; routed SRAM clock arrival at every corner by
-       ``make report-clocks``, whose lead is still short of 0.3 ns (open)
+       ``make report-clocks``, which fails on a lead outside 0 to 0.45 ns at the slow corner. Run 3f reads -0.045 to +0.322 ns,
+       with window banks 0, 1 and 6 up to 0.045 ns after the registers (open)
    * - S1
      - Software reloaded the tables while a window was arriving. The window was scored partly on the old and partly on the new
        template and still left checked.
@@ -149,6 +152,44 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        address and data stay in registers without reset until the handshake is idle.
      - bench ``reset_sweep`` and ``reset_min``: reads caught by each reset, expecting the stored word or ERROR; ``rail``:
        accesses around a power-down and a board fault. A read swept over every cycle of a power-down is not in the bench yet.
+   * - T1
+     - The address stage drove the add, the twelve bank compares and up to 1,300 um of wire to the farthest window bank in one
+       cycle: -0.225 ns at bank 10 ``A_MEN`` after routing, and -0.030 ns already at the trial placement.
+     - high
+     - A bank stage at edge 2 registers the band start, row and row test; each bank decodes its enable and address from it in
+       the next cycle. The lane's score register goes and the score is summed in the accumulate cycle, so a point still takes
+       7 cycles from template read to accumulate. One copy of the stage serves all banks, so the wire to the far banks stays in
+       the second cycle with the compares; it has several nanoseconds there.
+     - bench, 16 of 16 runs, latency 6,400 and 5,760 search cycles; ``read_to_accumulate`` assertion in every run; coverage and
+       mutants; third pass, run 3f: the window banks' inputs keep 0.39 to 2.64 ns of setup slack on the extracted routes before the ECO and no
+       window bank is on a failing path (``runs/third_pass.rst``)
+   * - T2
+     - With the bank stage, the row bits reach the window banks' ``A_ADDR`` through the write mux alone, so the address hold of
+       0.85 ns at the slow corner (without a lead) must come from delay cells.
+     - low
+     - Hold repair at both corners in the flow, with the planned SRAM clock lead taking 0.3 ns off the hold.
+     - sign-off of run 3f: hold met in every mode and corner, SRAM inputs included (``runs/third_pass.rst``)
+   * - T3
+     - The lane's score (6-bit add, two compares, a shift) and its 12-bit accumulate now share a cycle, after the broadcast of
+       the point's distance and weight to 30 lanes. Logic alone is 5.06 ns at the slow corner.
+     - medium
+     - The distance add moves into the shifter's second stage, where each lane's pixel is selected, and the lane pixel register
+       holds the distance code, without a register more (d55bbe9).
+     - bench, coverage and mutants at d55bbe9; sign-off of run 3f: no lane path among the setup misses
+   * - T4
+     - The rail-cut simulation checks every input of ``u_sw`` at 40.0 ns after the acknowledge falls, and the input gates close
+       at the fifth edge, 39.5 ns plus the controller's output delay, so the check passes by about 0.4 ns.
+     - low
+     - None: the bound is the specification's, and the board holds ``VDD_SW`` for 100 ns. The margin is listed as a weakness of
+       the test.
+     - ``make powered-off`` (rail cut) on the final netlist of run 3f: passes, the input gates closed 39.6 ns after the fall
+   * - T5
+     - The board-fault table gave ``POWER_FAULT`` at the sixth edge after the fall, while the controller sets it with the closing
+       of isolation at the third.
+     - low
+     - The table now names the flag on the third edge, and the integration notes say that ``STATUS.POWER_FAULT`` reads 1 two
+       to three ``clk_ahb`` cycles later.
+     - bench ``rail``: board faults during a check, with ``STATUS.POWER_FAULT`` read back
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the

@@ -45,6 +45,14 @@ SPEF views in an OpenROAD session of its own.
      - supplies, power domains, power states and isolation
      - one
 
+``make check-views`` reads every view back and compares it with the final database. Each Liberty model is placed alone in an
+empty top and timed against flat timing of the block with the same SPEF and the same mode's constraints, and every setup, hold
+and late clock-to-output arc must agree within 0.010 ns. Two limits apply. The models carry the late clock-to-output arc only,
+so their early arrival at the outputs is later than flat timing (by up to 1.43 ns at the slow corner on the second pass's database, worst on ``scan_out``),
+and a hold check at the chip against an output of the block is optimistic. ``rst_pix_n``, ``rst_ahb_n``, ``pwr_sw_ack`` and
+``pwr_sw_req`` are bounded by ``set_max_delay`` and are not compared. Every signal pin names ``VDD_AON`` and ``VSS`` as its
+supplies.
+
 The corners are slow (1.08 V, 125 C) with 5% on-chip variation, typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit
 characterizes the SRAMs' fast view at 1.32 V and -55 C, and that view stands in the block's fast corner.
 
@@ -147,11 +155,13 @@ asynchronous. The board must:
        isolation 2 cycles after that
      - keeps ``VDD_SW`` in range
    * - power-down
-     - closes isolation, asserts the switched reset, stops the switched clock and drops ``pwr_sw_req`` on four successive cycles
+     - closes isolation, then asserts the switched reset with the switched clock's last pulse, then closes the input gates, then
+       drops ``pwr_sw_req``, on four successive edges
      - drops ``pwr_sw_ack``, then cuts ``VDD_SW`` at least 100 ns later
    * - board fault
-     - closes isolation on the third edge after ``pwr_sw_ack`` falls (24 ns at most), gates every input of the switched domain
-       to 0 by the fifth (40 ns at most), then drops ``pwr_sw_req`` and sets ``STATUS.POWER_FAULT``
+     - closes isolation and flags the fault on the third edge after ``pwr_sw_ack`` falls (24 ns at most), gates every input of
+       the switched domain to 0 by the fifth (40 ns at most), then drops ``pwr_sw_req``. ``STATUS.POWER_FAULT`` reads 1 two to
+       three ``clk_ahb`` cycles after the third edge
      - keeps ``VDD_SW`` in range for at least 100 ns after the fall
 
 A pixel reset also drops ``pwr_sw_req``, and the board then powers ``VDD_SW`` down as in a power-down. After every power-up,

@@ -289,7 +289,7 @@ Search pipeline
      - shifter stage 1, rotate by whole banks, decode the in-window lane mask
      - channel 1
    * - 6
-     - shifter stage 2, select by pixel, lane pixel registers
+     - shifter stage 2, select by pixel, code each lane's distance to the point's direction, lane pixel registers
      - channel 1
    * - 7
      - lane score and accumulator, 12 bits, in one cycle
@@ -307,11 +307,12 @@ travels on with the lane pixels, and a masked lane scores 0. Beyond the window e
 the mask is what keeps those pixels out.
 
 The address path is split at the bank stage because one cycle held too little for the add, the bank compares and the wire from
-channel 0 to the farthest bank. The lane compares follow in the shifter for the same reason. The lane's score (a 6-bit add, two
-compares and a shift) needs no register of its own and is summed in the accumulate cycle, which keeps 7 cycles from template read
-to accumulate.
+channel 0 to the farthest bank. The lane compares follow in the shifter for the same reason. The lane pixel register holds each pixel's
+class and its distance code, since the 6-bit add of the point's direction sits in the shifter's second stage. The lane's score
+(two compares and a shift) then needs no register of its own and is summed in the accumulate cycle, which keeps 7 cycles from
+template read to accumulate.
 
-The data registers of the pipeline (band, shifter and lane pixel registers) have no reset. A valid bit travels with each point and
+The data registers of the pipeline (bank and window stage, band, shifter and lane pixel registers) have no reset. A valid bit travels with each point and
 is reset, and a lane accumulates only valid points.
 
 A pass takes 128 point cycles, 7 cycles of fill and 1 cycle in which the reduction captures the lane sums, so 136 cycles. The
@@ -417,7 +418,8 @@ described in the block's UPF (``upf/wrasse_pmv.upf``).
 Every output of ``u_sw`` is clamped to 0 by an AND gate in ``u_isolation``, placed in the ``aon`` region. Every input of ``u_sw``
 is also gated to 0 on the AON side while the domain is off, so that no always-on driver feeds current into the cut rail through
 the switched cells' protection and antenna diodes. The switched clock and reset then rest at 0. The clamps close with the
-isolation enable. The input gates close in the cycle that stops the switched clock and open with it at power-up.
+isolation enable. The switched clock gives its last pulse on the edge that asserts the switched reset, and the input gates
+close on the next edge. At power-up the clock and the gates open on the same edge.
 
 With the rail off, the output stage still times every verdict and sends it unchecked with the coarse rotation, because the input
 stage, histogram and output stage are always on. A four-state simulation of the final netlist shows this: every cell placed in
@@ -481,7 +483,7 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
    * - ``pwr_sw_ack`` falls while ``pwr_sw_req`` stands
      - F
      - 0
-   * - isolation closes
+   * - isolation closes, the controller's ``POWER_FAULT`` flag set
      - third after F
      - up to 24 ns
    * - switched reset asserted, last switched clock pulse
@@ -490,7 +492,7 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
    * - input gates closed, with the switched clock already stopped
      - fifth
      - up to 40 ns
-   * - ``pwr_sw_req`` dropped, ``POWER_FAULT`` set
+   * - ``pwr_sw_req`` dropped
      - sixth
      - up to 48 ns
    * - ``VDD_SW`` may leave its range
@@ -925,7 +927,9 @@ The 15 SRAM clock pins are clocked up to about 0.3 ns before their neighbouring 
 beside its clock pin. After the tree is built and setup is repaired, that buffer's input moves up the switched tree one buffer at
 a time, while each move brings the SRAM's arrival nearer 0.3 ns before the mean arrival of the switched registers and the worst
 setup slack at the SRAM's inputs stays at least 0.1 ns above the step. The advance is therefore set per SRAM by the paths at its
-pins at the slow corner, and banks whose address path has no slack to give keep none.
+pins at the slow corner, and banks whose address path has no slack to give keep none. On the routed design every SRAM's lead
+at the slow corner lies between 0 and 0.45 ns, which allows one buffer level (about 0.1 ns) above the plan's 0.3 ns, and no SRAM
+is clocked after the registers (``make report-clocks`` fails otherwise).
 
 .. list-table:: Slack and hold at the SRAM pins, slow corner (estimate)
    :header-rows: 1
@@ -937,9 +941,9 @@ pins at the slow corner, and banks whose address path has no slack to give keep 
    * - ``A_DOUT`` to band and point registers, setup slack
      - 0.7 ns
      - 1.0 ns
-   * - point register to window bank address, setup slack
-     - 0.7 to 1.0 ns
-     - 0.4 to 0.7 ns
+   * - bank stage to window bank address and enable, setup slack
+     - about 3.9 ns
+     - about 3.6 ns
    * - address hold needed at the banks
      - 0.85 ns
      - 0.55 ns
@@ -949,9 +953,10 @@ pins at the slow corner, and banks whose address path has no slack to give keep 
 
 The ``A_DOUT`` slack is the 8 ns period less the access time of 6.45 ns with its 5% derate (6.77 ns), the 0.24 ns uncertainty and
 about 0.3 ns of scan flop setup. An advance adds its full size to that slack and takes it off the hold that the inputs need. It
-also takes its full size from the address path, which runs from the point register in channel 0 through the address stage and up
-to about 1,300 um of wire to the twelve banks. An advance of 0.3 ns keeps at least 0.4 ns on that path, and 0.5 ns would leave it
-0.2 to 0.5 ns. The hold that remains is fixed with delay cells on the address, data and mask inputs. These figures rest on the
+also takes its full size from the address path, which runs from the bank stage through each bank's compares and up to about
+1,300 um of wire to the farthest bank. Since the bank stage took the point select and the add out of that cycle, the path holds
+about 2.2 ns of logic at the slow corner, about 1.2 ns of buffered wire to the farthest bank and the SRAM's 0.51 ns of setup, so
+every SRAM can take the full advance. The hold that remains is fixed with delay cells on the address, data and mask inputs. These figures rest on the
 kit's Liberty models of the SRAMs until placed and routed timing on every SRAM pin, at the slow and the fast corner, is recorded.
 
 Sizing
@@ -979,4 +984,5 @@ requires an even value, since lane i stands for offset ``i - LANES/2``.
      - 944
 
 ``LANES`` is therefore 30, so lanes cover x offsets -15 to +14. The counts come from the ORFS synthesis of the flow
-(``make synth``, ``scripts/count_cells.tcl``) on the RTL of this release with only the parameter changed.
+(``make synth``, ``scripts/count_cells.tcl``) on the RTL of the first synthesis with only the parameter changed. Later RTL
+changes moved the count at 30 lanes, and the README gives the count of the present RTL.
