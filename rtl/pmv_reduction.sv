@@ -52,15 +52,31 @@ module pmv_reduction #(
     end
   end
 
-  // Feed the tree the lane sums, and after the last pass the neighbour maxima outside lanes best - 2 to best + 2
+  // Feed the tree the lane sums, and after the last pass the neighbour maxima outside lanes best - 2 to best + 2.
+  // Each leaf registers its own select from final_phase and best_lane, so that no select is broadcast to 360 tree
+  // inputs in the cycle of the first compare. The select follows final_phase one cycle later, at the same edge as the
+  // last neighbour update, and the tree's result is read 45 cycles after that, when the scan ends.
   for (genvar l = 0; l < 32; l++) begin : leaf
     if (l < LANES) begin : used
       logic [5:0] distance;
       logic       near_best;
+      logic       take_neighbour;
+      logic       take_zero;
 
       assign distance = 6'(best_lane) - 6'(l) + 6'd2;
       assign near_best = distance <= 6'd4;
-      assign tree_input[l] = final_phase ? (near_best ? 12'd0 : neighbour[l]) : lane_sum[l];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          take_neighbour <= 1'b0;
+          take_zero <= 1'b0;
+        end else begin
+          take_neighbour <= final_phase && !near_best;
+          take_zero <= final_phase && near_best;
+        end
+      end
+
+      assign tree_input[l] = take_neighbour ? neighbour[l] : (take_zero ? 12'd0 : lane_sum[l]);
     end else begin : unused
       assign tree_input[l] = 12'd0;
     end
@@ -149,11 +165,14 @@ module pmv_reduction #(
   // Keep the neighbour maxima over the best pass and its rows either side in the same rotation
   assign neighbour_update = pass_stage[6] && (best_moved || (best_in_last_pass && row_continues));
 
+  // Both maxima are formed ahead of the select, so that best_moved, which fans out to every lane, passes one mux only
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic [11:0] base;
+    logic [11:0] restart;
+    logic [11:0] kept;
 
-    assign base = best_moved ? (row_continues ? previous[l] : 12'd0) : neighbour[l];
-    assign merged[l] = lane_sum[l] > base ? lane_sum[l] : base;
+    assign restart = row_continues && previous[l] > lane_sum[l] ? previous[l] : lane_sum[l];
+    assign kept = neighbour[l] > lane_sum[l] ? neighbour[l] : lane_sum[l];
+    assign merged[l] = best_moved ? restart : kept;
   end
 
   always_ff @(posedge clk) begin
