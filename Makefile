@@ -59,7 +59,7 @@ place: $(FLOW_BUILD)/5_2_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
-eco: $(FLOW_BUILD)/8_2_eco.odb
+eco: $(FLOW_BUILD)/8_3_eco.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -135,11 +135,13 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna ECO on the extracted routes, in two rounds. Each keeps the
-# routed wires that it does not change, so the second repairs what the first
-# round's new routes left (runs/third_pass.rst).
+# Timing and antenna ECO on the extracted routes, in three rounds. Each keeps
+# the routed wires that it does not change, so each round repairs what the
+# round before left on its new routes. In run 3f two rounds left -0.083 ns and
+# one antenna net, and a third round run by hand left -0.05 ns and none
+# (runs/third_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
-	$(call input_stamp,$< flow/eco.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route eco))
+	$(call input_stamp,$< flow/eco.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
 $(FLOW_BUILD)/8_1_eco.odb: $(STAMPS)/eco.sha $(FLOW_BUILD)/8_detail_route.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_detail_route ECO_OUTPUT=8_1_eco)
@@ -150,11 +152,17 @@ $(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
 $(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
 
+$(STAMPS)/eco3.sha: $(STAMPS)/eco2.sha FORCE
+	$(call input_stamp,$<)
+
+$(FLOW_BUILD)/8_3_eco.odb: $(STAMPS)/eco3.sha $(FLOW_BUILD)/8_2_eco.odb
+	$(call openroad_stage,eco,ECO_INPUT=8_2_eco ECO_OUTPUT=8_3_eco,eco3)
+
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco3.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_3_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -257,6 +265,21 @@ signoff: $(FLOW_BUILD)/9_final.gds
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# Release run: the recorded sign-off with the own checks, then the hand-off
+# views and their check, each step run after a failure too. The release bars
+# apply only where signoff/pending lists no open item.
+.PHONY: release
+release:
+	@status=0; \
+	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
+		echo "release: signoff/pending lists open items, so the release bars are not applied"; flags=--record; \
+	else flags="--record --release"; fi; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$$flags" || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	echo "release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # The test command of the project
 ci: ci-function prove-inputs-gate ci-flow ci-early

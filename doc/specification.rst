@@ -927,9 +927,12 @@ The 15 SRAM clock pins are clocked up to about 0.3 ns before their neighbouring 
 beside its clock pin. After the tree is built and setup is repaired, that buffer's input moves up the switched tree one buffer at
 a time, while each move brings the SRAM's arrival nearer 0.3 ns before the mean arrival of the switched registers and the worst
 setup slack at the SRAM's inputs stays at least 0.1 ns above the step. The advance is therefore set per SRAM by the paths at its
-pins at the slow corner, and banks whose address path has no slack to give keep none. On the routed design every SRAM's lead
-at the slow corner lies between 0 and 0.45 ns, which allows one buffer level (about 0.1 ns) above the plan's 0.3 ns, and no SRAM
-is clocked after the registers (``make report-clocks`` fails otherwise).
+pins at the slow corner, and banks whose address path has no slack to give keep none. The step reads the placement's estimate,
+which can read an SRAM clock net 0.1 to 0.25 ns earlier than its route. The routed ECO therefore repeats the step on the extracted
+routes for each SRAM that leads by less than 0.15 ns, latest first, while the lead stays within 0.45 ns and the step stays within
+the setup slack at the SRAM's inputs, and its setup repair follows. On the routed design every SRAM's lead at the slow corner lies
+between 0 and 0.45 ns, which allows one buffer level (about 0.1 ns) above the plan's 0.3 ns, and no SRAM is clocked after the
+registers (``make report-clocks`` fails otherwise).
 
 .. list-table:: Slack and hold at the SRAM pins, slow corner (estimate)
    :header-rows: 1

@@ -1,7 +1,7 @@
 # Timing and antenna ECO on the routed database of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
-read_settings route eco
+read_settings route cts eco
 
 set ::clock_tree_built 1
 # A round reads the detailed route, or the round before it (ECO_INPUT), and
@@ -86,6 +86,10 @@ proc delay_sram_clocks {} {
     }
     lassign [sram_slacks $inst] inputs outputs
     set want [expr {min(($outputs - $inputs) / 2.0, $outputs - $::flow(sram_output_margin))}]
+    # Keep at least the planned band's low end of lead
+    if {[dict exists $::sram_leads [$inst getName]]} {
+      set want [expr {min($want, [dict get $::sram_leads [$inst getName]] - $::flow(sram_lead_low))}]
+    }
     set pin [$inst findITerm A_CLK]
     set start [pin_arrival $pin]
     set added 0.0
@@ -134,10 +138,85 @@ proc delay_sram_clocks {} {
       $added [expr {[llength $cells] ? [join $cells ,] : "nothing"}] $after_inputs $after_outputs]
   }
 }
+# Bring each SRAM clock that arrives less than sram_lead_low before the mean
+# of the switched registers back into the planned lead, on the extracted
+# routes. The tree's lead step judges the SRAM clock nets on the placement's
+# estimate, and the routed clock nets of run 3f came 0.1 to 0.24 ns later than
+# it read, so three window banks were clocked after the registers. As in the
+# tree's step, the SRAM's own clock buffer moves up the switched tree one
+# buffer at a time, while the input slack covers the step and the lead stays
+# within sram_lead_high. The setup repair that follows works on the extracted
+# routes, so the step may take the input slack down to
+# eco_sram_input_margin. A tree buffer left without loads is removed.
+proc advance_sram_clocks {} {
+  report_clock_latencies "on the extracted routes"
+  set mean [dict get $::clock_means "clk_pix sw"]
+
+  # Take the latest SRAM first, since the tree buffers above take at most
+  # clock_cluster_size loads
+  set srams {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [list $inst [expr {$mean - [pin_arrival [$inst findITerm A_CLK]]}]]
+    }
+  }
+  foreach entry [lsort -real -index 1 $srams] {
+    lassign $entry inst before
+    set pin [$inst findITerm A_CLK]
+    set lead $before
+    set moves 0
+    set leaf [clock_driver [$pin getNet]]
+    while {$lead < $::flow(sram_lead_low) && $leaf != ""} {
+      set input [$leaf findITerm A]
+      set net [$input getNet]
+      set driver [clock_driver $net]
+      if {$driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper_input [$driver findITerm A]
+      set upper [$upper_input getNet]
+      set step [expr {[pin_arrival $input] - [pin_arrival $upper_input]}]
+      lassign [sram_slacks $inst] inputs outputs
+      if {$lead + $step > $::flow(sram_lead_high) || $step > $inputs - $::flow(eco_sram_input_margin)
+          || [input_loads $upper] >= $::flow(clock_cluster_size)} {
+        break
+      }
+      $input disconnect
+      $input connect $upper
+      incr moves
+      if {[input_loads $net] == 0} {
+        $upper_input disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      set lead [expr {$lead + $step}]
+    }
+    puts [format "  %s lead %.3f -> %.3f ns (estimated from the arrivals before), buffer %d levels up" \
+      [plain_name $inst] $before $lead $moves]
+    dict set ::sram_leads [$inst getName] $lead
+  }
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  return [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+}
+
 # Open an incremental global route, so that every net that the ECO makes or
 # changes gets a guide
 global_route -start_incremental
 
+puts "SRAM clocks led into the planned band"
+set ::sram_leads {}
+advance_sram_clocks
 puts "SRAM clocks balanced between input and output slack"
 delay_sram_clocks
 join_new_cells_to_regions
