@@ -74,7 +74,8 @@
       "+test=reset_min +seed=9 +ahb_phase_ns=0.9",
       "+test=reset_sweep +seed=10 +ahb_phase_ns=4.6",
       "+test=power +seed=11 +ahb_phase_ns=1.1",
-      "+test=rail +seed=12 +ahb_phase_ns=3.3"
+      "+test=rail +seed=12 +ahb_phase_ns=3.3",
+      "+test=lanes +seed=13 +ahb_phase_ns=2.4"
     ]
   },
   "spec": "doc/specification.rst",

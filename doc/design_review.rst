@@ -5,7 +5,7 @@ Each row below is a fault of the block's architecture, shown by a concrete case 
 specification and the Wrasse-PMV interface document now make and the test or run that covers it. R1 to R11 are the findings of
 the review of the architecture before design work. S1 to S6 were found on a second reading of it. T1 to T5 come from the review
 of the bank stage and the earlier stop of the switched clock, two changes made after the RTL freeze for a routed setup miss and for
-R3.
+R3. T6 comes from the review of the reduction's registered leaf selects, made for the third pass's setup miss.
 
 Tests are named as testbench runs (bench, selected with ``+test=NAME``), cases of the reference model (model), flow scripts, and
 records in ``runs/``. The bench runs are the twelve of ``design.json``. Results on the routed design are in ``runs/first_full_pass.rst``.
@@ -190,6 +190,19 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The table now names the flag on the third edge, and the integration notes say that ``STATUS.POWER_FAULT`` reads 1 two
        to three ``clk_ahb`` cycles later.
      - bench ``rail``: board faults during a check, with ``STATUS.POWER_FAULT`` read back
+
+   * - T6
+     - The reduction broadcast ``final_phase`` to the 360 tree-leaf selects and ``best_moved`` to the 360 neighbour selects,
+       each through about 3.6 ns of buffers ahead of a 12-bit compare: -0.083 ns at the first tree level after routing.
+     - medium
+     - Each leaf registers its own select from ``final_phase`` and ``best_lane`` a cycle later, at the edge of the last
+       neighbour update and 45 cycles before the tree's result is read. The neighbour update forms both maxima ahead of the
+       ``best_moved`` select. The old and new module were simulated side by side, every output compared every cycle (about 11
+       million cycles at 24, 30 and 32 lanes), with no difference. One case differs that the block cannot reach: a ``pass_end`` in the
+       cycle of ``check_start`` after a finished check would read the old neighbour maxima, and the first ``pass_end``
+       comes 134 cycles after the start.
+     - bench, coverage and mutants at a185871; the ``lanes`` bench run puts the best candidate at every lane; fourth pass
+       (``runs/fourth_pass.rst``)
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the

@@ -309,6 +309,39 @@ task automatic test_cases();
   check_verdict_registers();
 endtask
 
+// A part drawn at every x offset, so that every lane holds the best candidate once
+task automatic test_lanes();
+  int coarse;
+  int step;
+  int rotation;
+  int x_offset;
+  int y_offset;
+  int turn;
+  power_up();
+  load_case("basic");
+  load_tables(RESPONSE_MEMORY_OKAY);
+  set_tables_loaded();
+
+  for (int lane = 0; lane < MODEL_LANES; lane++) begin
+    coarse = random_below(16);
+    step = random_below(5);
+    rotation = (coarse + step + 14) % 16;
+    x_offset = lane - MODEL_LANES / 2;
+    y_offset = random_below(9) - 4;
+    turn = random_below(4);
+    make_drawn_window(rotation, x_offset, y_offset, turn, coarse);
+    modelled_window($sformatf("lane %0d, drawn at pass %0d x %0d y %0d rotation %0d turn %0d", lane,
+                              9 * step + y_offset + 4, x_offset, y_offset, rotation, turn), case_mag_thresh);
+
+    // Hold the model to the drawn lane
+    checks++;
+    if (model_best_lane != lane)
+      fail($sformatf("lane %0d: the bench model puts the best candidate at pass %0d lane %0d", lane, model_best_pass,
+                     model_best_lane));
+  end
+  check_verdict_registers();
+endtask
+
 // Every kind of AHB access, served and refused
 task automatic test_ahb();
   ahb_transfer_t t;
