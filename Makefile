@@ -266,18 +266,19 @@ signoff: $(FLOW_BUILD)/9_final.gds
 
 own-checks: $(OWN_CHECKS)
 
-# Release run: the recorded sign-off with the own checks, then the hand-off
-# views and their check, each step run after a failure too. The release bars
-# apply only where signoff/pending lists no open item.
+# Release run: the recorded sign-off with the own checks, the hand-off views
+# and their check, then the release bars where signoff/pending lists no open
+# item. The command compares a release with the record, so the two are runs of
+# their own. Each step runs after a failure too.
 .PHONY: release
 release:
 	@status=0; \
-	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
-		echo "release: signoff/pending lists open items, so the release bars are not applied"; flags=--record; \
-	else flags="--record --release"; fi; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$$flags" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
+		echo "release: signoff/pending lists open items, so the release bars are not applied"; status=1; \
+	else signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(THREADS) || status=1; fi; \
 	echo "release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
