@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +ahb_phase_ns=1.3",
-      "+test=cases +seed=2 +ahb_phase_ns=2.7",
+      "+test=cases +seed=2 +ahb_phase_ns=2.7 +watchdog_ns=12000000",
       "+test=ahb +seed=3 +ahb_phase_ns=0.6",
       "+test=pixel_errors +seed=4 +ahb_phase_ns=3.4",
       "+test=config +seed=5 +ahb_phase_ns=4.2",
@@ -74,8 +74,7 @@
       "+test=reset_min +seed=9 +ahb_phase_ns=0.9",
       "+test=reset_sweep +seed=10 +ahb_phase_ns=4.6",
       "+test=power +seed=11 +ahb_phase_ns=1.1",
-      "+test=rail +seed=12 +ahb_phase_ns=3.3",
-      "+test=lanes +seed=13 +ahb_phase_ns=2.4"
+      "+test=rail +seed=12 +ahb_phase_ns=3.3"
     ]
   },
   "spec": "doc/specification.rst",

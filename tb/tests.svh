@@ -307,6 +307,9 @@ task automatic test_cases();
     modelled_window($sformatf("basic drawn at rotation %0d", rotation), case_mag_thresh);
   end
   check_verdict_registers();
+
+  // The sign-off allows twelve bench runs, so the lane sweep runs here
+  test_lanes();
 endtask
 
 // A part drawn at every x offset, so that every lane holds the best candidate once
@@ -317,7 +320,6 @@ task automatic test_lanes();
   int x_offset;
   int y_offset;
   int turn;
-  power_up();
   load_case("basic");
   load_tables(RESPONSE_MEMORY_OKAY);
   set_tables_loaded();

@@ -203,7 +203,6 @@ module wrasse_pmv_tb;
     case (test_name)
       "workload":     test_workload();
       "cases":        test_cases();
-      "lanes":        test_lanes();
       "ahb":          test_ahb();
       "pixel_errors": test_pixel_errors();
       "config":       test_config();
