@@ -1,103 +1,176 @@
 Wrasse-PMV integration notes
 ============================
 
-Wrasse-PMV is hardened flat as one block, ``wrasse_pmv``, in IHP SG13G2. Its outline is 2,918.16 x 1,459.08 um. It uses Metal1 to TopMetal1 and draws no TopMetal2. It has two supplies, ``VDD_AON`` for the always-on domain
-``PD_AON`` and ``VDD_SW`` for the switched domain ``PD_SW``, and a shared ``VSS``. The board's load switch cuts ``VDD_SW``, and
-the block has no power switch of its own. The ports, registers and protocols are in the Wrasse-PMV interface document, and the
-design behind them is in the Wrasse-PMV specification. These notes give what you need to place the block on the chip and the
-board.
+Wrasse-PMV is hardened flat as one block, ``wrasse_pmv``, in IHP SG13G2. It uses Metal1 to TopMetal1 and draws no TopMetal2. It
+has two supplies, ``VDD_AON`` for the always-on domain ``PD_AON`` and ``VDD_SW`` for the switched domain ``PD_SW``, and a shared
+``VSS``. The board's load switch cuts ``VDD_SW``, and the block has no power switch of its own. The ports, registers and
+protocols are in the Wrasse-PMV interface document, and the design behind them is in the Wrasse-PMV specification. These notes
+give what you need to place the block on the chip and the board.
 
-Views
------
+Figures marked "release run 4" are measured on the routed database of the fourth pass (see the run record "Fourth pass"), built
+at commit f740f8e, and on the views and reports that ``make release`` writes from it.
 
-``make views`` builds every view from the block's final routed database into ``build/views``, each corner of the Liberty and
-SPEF views in an OpenROAD session of its own.
+Outline and orientation
+-----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 46 36
+   :widths: 30 40 30
 
-   * - View
-     - Contents
-     - Variants
-   * - GDS
-     - full layout, Metal1 to TopMetal1
-     - one
-   * - LEF
-     - outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
-     - one
-   * - Liberty
-     - timing model of the block, written by OpenSTA with the 5% derates in its tables, one table for each arc
-     - both power states (``func`` with both rails on, ``func_off`` with ``VDD_SW`` off), each at the slow, typical and fast
-       corner
-   * - netlist
-     - final Verilog netlist with scan chains, clamps and input gates, without fill cells
-     - without supply pins, for simulation with the kit's models, and with ``VDD_AON``, ``VDD_SW`` and ``VSS`` on every cell,
-       for LVS
-   * - SPEF
-     - parasitics extracted with the kit's nominal rules, with the capacitance scaled by 1.12 and 0.88 for the slow and fast
-       corners and the resistance left nominal
-     - slow, typical, fast
-   * - SDC
-     - constraints of the block
-     - ``func``, ``func_off``, ``shift``
-   * - UPF
-     - supplies, power domains, power states and isolation
-     - one
+   * - Item
+     - Value (release run 4)
+     - Source
+   * - outline
+     - 2,925.72 x 1,462.86 um, origin at the south-west corner
+     - LEF ``SIZE``, DEF ``DIEAREA``
+   * - core
+     - x 20.16 to 2,905.44 um, y 22.68 to 1,440.18 um
+     - DEF rows
+   * - always-on strip (region ``aon``)
+     - full core width, y 1,232.28 to 1,440.18 um
+     - DEF regions
+   * - switched region (``sw``)
+     - full core width, y 22.68 to 1,232.28 um
+     - DEF regions
 
-``make check-views`` reads every view back and compares it with the final database. Each Liberty model is placed alone in an
-empty top and timed against flat timing of the block with the same SPEF and the same mode's constraints, and every setup, hold
-and late clock-to-output arc must agree within 0.010 ns. Two limits apply. The models carry the late clock-to-output arc only,
-so their early arrival at the outputs is later than flat timing (by up to 1.43 ns at the slow corner on the second pass's database, worst on ``scan_out``),
-and a hold check at the chip against an output of the block is optimistic. ``rst_pix_n``, ``rst_ahb_n``, ``pwr_sw_ack`` and
-``pwr_sw_req`` are bounded by ``set_max_delay`` and are not compared. Every signal pin names ``VDD_AON`` and ``VSS`` as its
-supplies.
+The views are drawn in R0. North is the long edge with the always-on strip, the AHB-Lite, power, clock, reset and test pins,
+west takes the pixel input and east the verdict. You can place the block unrotated or mirrored. Do not rotate it by 90 degrees,
+because its signal pins are drawn on Metal3 (horizontal) and Metal4 (vertical) in the layers' preferred directions and its
+supply pins on TopMetal1 (vertical). Mirroring about the vertical axis keeps the supply taps in place, since their fractions are
+symmetric, but swaps the pixel and verdict edges.
 
-The corners are slow (1.08 V, 125 C) with 5% on-chip variation, typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit
-characterizes the SRAMs' fast view at 1.32 V and -55 C, and that view stands in the block's fast corner.
+Pins
+----
+
+Every signal pin is 0.20 um wide and 0.72 um deep, on the outline edge. The positions are pin centres in um from the
+south-west corner, from the LEF view of release run 4. Within a group the bits are not in index order, so take each bit's place
+from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 8 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Position (um)
+   * - west
+     - Metal3
+     - ``pix_dir[11:0]``
+     - 12
+     - y 1,232.70 to 1,241.94
+   * - west
+     - Metal3
+     - ``pix_valid``, ``pix_line_start``, ``pix_line_end``, ``pix_window_start``, ``pix_window_end``
+     - 5
+     - y 1,258.74 to 1,272.18
+   * - west
+     - Metal3
+     - ``pix_mag[15:0]``
+     - 16
+     - y 1,270.50 to 1,383.90
+   * - east
+     - Metal3
+     - ``vrd_data[63:0]``, ``vrd_valid`` (y 1,409.10)
+     - 65
+     - y 1,271.34 to 1,435.98
+   * - north
+     - Metal4
+     - ``ahb_*`` (97), ``clk_ahb`` (x 1,010.40), ``rst_ahb_n`` (x 1,052.64)
+     - 99
+     - x 958.56 to 1,052.64
+   * - north
+     - Metal4
+     - ``clk_pix``
+     - 1
+     - x 1,468.32
+   * - north
+     - Metal4
+     - ``pwr_sw_req``, ``rst_pix_n``, ``pwr_sw_ack``
+     - 3
+     - x 1,492.32 to 1,494.24
+   * - north
+     - Metal4
+     - ``scan_out[7:0]`` (bit 0 westmost), ``test_mode``, ``scan_en``
+     - 10
+     - x 1,872.48 to 1,881.12
+   * - north
+     - Metal4
+     - ``scan_in[7:0]`` (bit 7 westmost)
+     - 8
+     - x 2,128.80 to 2,135.52
+   * - north and south
+     - TopMetal1
+     - ``VSS``, ``VDD_AON``, ``VDD_SW``
+     - 12 + 12
+     - see Supplies and taps
+
+West and east pins lie on a 0.84 um grid and north pins on a 0.96 um grid. The pixel and verdict pins sit within the height of
+the always-on strip. No pin is on the south edge except the supply pins.
 
 Supplies and taps
 -----------------
 
 Every supply enters on TopMetal1 pins at fixed fractions of the block's width, measured from its west edge, on both the north and
-the south edge. Each pin is the end of a trunk of two 19 um TopMetal1 lines 2 um apart (40 um overall), which runs to the pin of
-the same net on the opposite edge.
+the south edge. Each tap is the end of a trunk of two 19 um TopMetal1 lines 2 um apart (40 um overall), which runs to the tap of
+the same net on the opposite edge. A tap's pin shapes are the two lines' ends, 19 x 5 um each, at y 0 to 5 um on the south edge
+and y 1,457.86 to 1,462.86 um on the north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 18 30 28
+   :widths: 12 12 14 30 32
 
    * - Net
      - Domain
      - Tap fractions
-     - Tap centres (um)
-     - Search-phase current (estimate)
+     - Tap spans, release run 4 (um)
+     - Search-phase power, release run 4 (estimate)
    * - ``VSS``
      - both
      - 1/8, 7/8
-     - 364.8, 2,553.4
-     - 93 mA
+     - 345.72 to 385.72, 2,540.01 to 2,580.01
+     - 117 mW, 97 mA (93 mA planned)
    * - ``VDD_AON``
      - ``PD_AON``
      - 1/4, 3/4
-     - 729.5, 2,188.6
-     - 8 mA
+     - 711.43 to 751.43, 2,174.29 to 2,214.29
+     - 24.2 mW, 20 mA (8 mA planned)
    * - ``VDD_SW``
      - ``PD_SW``
      - 3/8, 5/8
-     - 1,094.3, 1,823.8
-     - 85 mA
+     - 1,077.15 to 1,117.15, 1,808.58 to 1,848.58
+     - 92.6 mW, 77 mA (85 mA planned)
 
-Both rails are at the same nominal 1.20 V. Neighbouring taps of different nets are about 365 um apart.
+Both rails are at the same nominal 1.20 V. Neighbouring taps of different nets are 365.7 um apart from centre to centre. The
+search-phase power is the sign-off power analysis of release run 4 over the search phase of the sustained workload, at the
+typical corner. It rests on the kit's typical SRAM models and on activity from a simulation without cell delays, which leaves
+out glitch power, so treat it as an estimate. The always-on rail draws about two and a half times the plan's figure, so size
+the chip's ``VDD_AON`` feed from the measured value.
 
-TopMetal2 belongs to the chip. Connect each tap from a TopMetal2 line of the chip's grid through TopVia2. Between TopMetal2 lines,
-the kit's TM2.bR rule asks for 5 um wherever one of the lines is wider than 5 um and the two run side by side for more than 50 um.
-This holds for the chip's straps and rings over and around the block as well, and the block cannot check it, since it draws no
-TopMetal2.
+TopMetal2 belongs to the chip. Connect each tap from a TopMetal2 line of the chip's grid through TopVia2. Between TopMetal2
+lines, the kit's TM2.bR rule asks for 5 um wherever one of the lines is wider than 5 um and the two run side by side for more
+than 50 um. This holds for the chip's straps and rings over and around the block as well, and the block cannot check it, since
+it draws no TopMetal2.
 
 The block's static drop limit is 2% per rail at 1.25 times search-phase power, which is 1.6% (19.2 mV at 1.20 V) at search-phase
-power, measured from its TopMetal1 pins. The drop of the chip's own grid up to the taps adds to it, so budget the chip's share
-separately.
+power, measured from its TopMetal1 pins with ideal supplies at the taps. Release run 4 measured 4.5 mV (0.38%) on ``VDD_AON``,
+5.3 mV (0.44%) on ``VDD_SW`` and 8.9 mV (0.74%) on ``VSS``. The drop of the chip's own grid up to the taps adds to the block's,
+so budget the chip's share separately.
+
+Keep-outs
+---------
+
+The LEF view obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over the whole outline, so the chip can route over
+the block only on TopMetal2. TopMetal2 is free over the entire block, and the GDS contains no TopMetal2 or TopVia2 shapes, so the
+chip's grid and signals may cross it there. Drop TopVia2 over the block only on the tap shapes, because TopMetal1 trunks and mesh
+lines of all three nets lie under the rest of the block and the LEF shows them only as an obstruction.
+
+The block needs no halo for its own rules. In the GDS of release run 4 every device, well and Metal1 shape lies at least 19.9 um
+inside the outline, and the margin holds only wires on Metal2 to TopMetal1, most of them the pin connections and the TopMetal1
+trunks. Chip cells may therefore be placed up to the outline. The west, east and north pin groups are dense (0.84 and 0.96 um
+apart), so leave routing room in front of them, for example with a placement blockage of the chip's own choosing along each
+group.
 
 Power states
 ------------
@@ -185,10 +258,10 @@ The clamps and input gates are ordinary AND gates in the RTL (``u_isolation``). 
 so that a UPF-aware tool accepts them and inserts no cells of its own. There is no power switch, since the board's load switch
 cuts ``VDD_SW``, no retention, and no level shifter, since both rails run at the same voltage.
 
-Timing at the ports
--------------------
+Clocks
+------
 
-.. list-table:: Clocks
+.. list-table::
    :header-rows: 1
    :widths: 18 24 14 22 22
 
@@ -213,7 +286,75 @@ Timing at the ports
      - 0.30 ns
      - 0.05 ns
 
-``clk_pix`` and ``clk_ahb`` are asynchronous to each other. In ``shift`` both run at 25 MHz through the same ports.
+``clk_pix`` and ``clk_ahb`` are asynchronous to each other. In ``shift`` both run at 25 MHz through the same ports and trees.
+``clk_pix`` enters at the centre of the north edge and drives the always-on tree along the strip and, through the switched clock
+gate, the switched tree. ``clk_ahb`` enters among the AHB-Lite pins and clocks only always-on registers.
+
+The table gives the insertion delay from each clock pin to the clock pins of the block's registers, in release run 4 with its
+extracted parasitics in ``func``. Each arrival is taken midway between the early and the late arrival, so the 5% derate of the
+slow corner cancels. Each cell gives the minimum, mean and maximum arrival, then the skew (maximum less minimum), in ns. Port
+registers are those that capture an input or launch an output of the block's port budgets.
+
+.. list-table:: Clock insertion delay and skew, release run 4 (ns)
+   :header-rows: 1
+   :widths: 12 22 8 20 19 19
+
+   * - Clock
+     - Clock pins
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_pix``
+     - port registers
+     - 110
+     - 3.468 / 3.554 / 3.610, 0.142
+     - 2.172 / 2.265 / 2.314, 0.143
+     - 1.443 / 1.571 / 1.617, 0.174
+   * - ``clk_pix``
+     - always-on registers
+     - 1,775
+     - 3.522 / 3.567 / 3.611, 0.090
+     - 2.247 / 2.277 / 2.315, 0.069
+     - 1.564 / 1.585 / 1.618, 0.054
+   * - ``clk_pix``
+     - switched registers
+     - 3,517
+     - 3.381 / 3.492 / 3.571, 0.191
+     - 2.119 / 2.189 / 2.256, 0.138
+     - 1.408 / 1.456 / 1.516, 0.108
+   * - ``clk_pix``
+     - all registers
+     - 5,292
+     - 3.381 / 3.517 / 3.611, 0.231
+     - 2.119 / 2.219 / 2.315, 0.197
+     - 1.408 / 1.500 / 1.618, 0.211
+   * - ``clk_pix``
+     - SRAMs
+     - 15
+     - 3.213 / 3.357 / 3.459, 0.246
+     - 1.977 / 2.117 / 2.220, 0.242
+     - 1.287 / 1.413 / 1.508, 0.221
+   * - ``clk_ahb``
+     - port registers
+     - 86
+     - 1.320 / 1.350 / 1.423, 0.103
+     - 0.826 / 0.849 / 0.896, 0.069
+     - 0.553 / 0.573 / 0.605, 0.052
+   * - ``clk_ahb``
+     - all registers
+     - 390
+     - 1.320 / 1.383 / 1.432, 0.112
+     - 0.826 / 0.873 / 0.903, 0.077
+     - 0.553 / 0.592 / 0.612, 0.059
+
+The "all registers" row of ``clk_pix`` combines the always-on and switched rows, with the mean weighted by count. The SRAM clock
+pins are clocked early on purpose, to give their data outputs setup slack. At the slow corner each SRAM leads the mean arrival of
+the switched registers by 0.033 to 0.278 ns (mean 0.134 ns). The worst clock-pin slew is 0.079 ns on ``clk_pix`` and 0.061 ns on
+``clk_ahb`` at the slow corner.
+
+Timing at the ports
+-------------------
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -251,28 +392,180 @@ Timing at the ports
      -
    * - scan
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - both, 40 ns
-     - ``shift`` only
-     - ``shift`` only
+     - ``clk_ahb`` (chain 0), ``clk_pix`` (chains 1 to 7), 40 ns
+     - 0.0, 10.0 ns, ``shift`` only
+     - 0.0, 10.0 ns, ``shift`` only
 
-Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. The budgets count from the mean arrival of the clock at the
-block's port registers, so the block's insertion delay from its clock pin to those registers, which is in the Liberty views, is
-for the chip to balance. Every output leaves a register. The AHB-Lite slave takes ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``,
-``ahb_hwrite`` and the decoded address region straight into its ``ahb_hreadyout`` and ``ahb_hresp`` registers, which leaves
-10 - 4.5 - 0.30 - about 0.3 (flop setup) = about 4.9 ns for that decode inside the block.
+Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. Each budget counts from the clock's arrival at one
+reference register of the block, the one nearest the mean arrival of all of that clock's registers (3.517 ns for ``clk_pix``
+and 1.383 ns for ``clk_ahb`` at the slow corner in release run 4). The block's insertion delay is therefore for the chip to
+balance, and the Liberty views include it in their arcs. Every output leaves a register. The AHB-Lite slave takes ``ahb_hsel``,
+``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite`` and the decoded address region straight into its ``ahb_hreadyout`` and
+``ahb_hresp`` registers, which leaves 10 - 4.5 - 0.30 - about 0.3 (flop setup) = about 4.9 ns for that decode inside the block.
 
 Resets
 ------
 
-``rst_pix_n`` and ``rst_ahb_n`` are asserted asynchronously and active low. Their minimum lengths (64 ns and 40 ns) and effects
-are in the interface document. While ``rst_ahb_n`` holds the slave in reset, ``ahb_hreadyout`` is 0 with an OKAY response, and the
-two cycles after the release give the two-cycle ERROR, so that a transfer caught by the reset ends with ERROR. This departs from the AMBA rule
-that a slave drives HREADYOUT high during reset. If the fabric's reset is not ``rst_ahb_n``, a transfer to the block during its
-reset waits until the release and then ends with ERROR, and a protocol checker on the fabric will report the reset cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum low time
+     - Release
+   * - ``rst_pix_n``
+     - 64 ns (8 ``clk_pix`` cycles)
+     - on the second rising ``clk_pix`` edge after the pin rises. Send the first pixel beat two cycles after the release at the
+       pin or later.
+   * - ``rst_ahb_n``
+     - 40 ns (4 ``clk_ahb`` cycles)
+     - on the second rising ``clk_ahb`` edge after the pin rises. A transfer that starts in the first cycle after the slave
+       leaves reset is served.
+   * - switched reset
+     - 16 ``clk_pix`` cycles, internal
+     - by the power controller at every power-up. It has no pin.
+
+Both resets are active low and asserted asynchronously. The minimum lengths count edges of both clocks, because each reset must
+reach the other clock's synchronizers, so run ``clk_pix`` and ``clk_ahb`` while a reset is held. Assert both resets while
+``VDD_AON`` comes up and release them only after both clocks run. The effects of each reset are in the interface document.
+
+While ``rst_ahb_n`` holds the slave in reset, ``ahb_hreadyout`` is 0 with an OKAY response, and the two cycles after the release
+give the two-cycle ERROR, so that a transfer caught by the reset ends with ERROR. This departs from the AMBA rule that a slave
+drives HREADYOUT high during reset. If the fabric's reset is not ``rst_ahb_n``, a transfer to the block during its reset waits
+until the release and then ends with ERROR, and a protocol checker on the fabric will report the reset cycles.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset pin clears its registers directly.
 
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain 0 shifts on ``clk_ahb`` and chains 1 to 7 on
-``clk_pix``, with ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns. Chains 3 to 7 lie in the switched domain, so
-``VDD_SW`` must be on.
+The block has eight scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts its data. Each chain
+lies within one power domain and one clock. The lengths are traced in the final netlist of release run 4 by ``make scan-shift``
+(``build/scan_shift/trace.log``), whose shift simulation of that netlist passed on every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 50
+
+   * - Chain
+     - Flops
+     - Domain
+     - Clock
+     - Path
+   * - 0
+     - 390
+     - ``PD_AON``
+     - ``clk_ahb``
+     - AHB slave and registers, with the ``clk_ahb`` ends of the crossings
+   * - 1
+     - 888
+     - ``PD_AON``
+     - ``clk_pix``
+     - input stage, histogram, output stage, pixel bridge
+   * - 2
+     - 887
+     - ``PD_AON``
+     - ``clk_pix``
+     - as chain 1, and the power controller
+   * - 3, 5, 7
+     - 703 each
+     - ``PD_SW``
+     - ``clk_pix``
+     - switched registers, in through the input gate and out through the clamp in ``u_isolation``, clocked through the
+       switched clock gate
+   * - 4, 6
+     - 704 each
+     - ``PD_SW``
+     - ``clk_pix``
+     - as chain 3
+
+The chains hold all 5,682 flops. ``build/scan_shift/chains.txt`` lists the flops of each chain in shift order.
+
+To shift:
+
+1. Keep ``VDD_AON`` and ``VDD_SW`` on, and answer ``pwr_sw_req`` with ``pwr_sw_ack`` as usual.
+2. Hold ``rst_pix_n`` and ``rst_ahb_n`` at 1, since ``test_mode`` bypasses the reset synchronizers.
+3. Set ``test_mode`` and ``scan_en`` to 1 and keep them static. The power controller then holds isolation open, the switched
+   clock on and the switched reset released, and every clock gate stays open.
+4. Run ``clk_pix`` and ``clk_ahb`` at 40 ns (25 MHz). Each chain stays on one clock, so the two clocks need no phase relation.
+5. Drive ``scan_in`` and sample ``scan_out`` within the budgets above. A full load of the longest chain takes 888 cycles
+   (35.5 us).
+
+Only shift is a timed mode of the block. A capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 is not covered by the
+block's constraints.
+
+Views
+-----
+
+``make views`` builds every view from the block's final routed database into ``build/views``, each corner of the Liberty and
+SPEF views in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - View
+     - Contents
+     - Files, by mode and corner
+   * - GDS
+     - full layout, Metal1 to TopMetal1, with the SRAMs
+     - ``wrasse_pmv.gds``
+   * - LEF
+     - outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
+     - ``wrasse_pmv.lef``
+   * - Liberty
+     - timing model of the block, written by OpenSTA with the 5% derates in its tables, one table for each arc
+     - ``wrasse_pmv_MODE_CORNER.lib`` for ``func`` (both rails on) and ``func_off`` (``VDD_SW`` off), each at ``slow``,
+       ``typical`` and ``fast``
+   * - netlist
+     - final Verilog netlist with scan chains, clamps and input gates, without fill cells
+     - ``wrasse_pmv.v`` without supply pins, for simulation with the kit's models, and ``wrasse_pmv.pg.v`` with ``VDD_AON``,
+       ``VDD_SW`` and ``VSS`` on every cell, for LVS
+   * - SPEF
+     - parasitics extracted with the kit's nominal rules, with the capacitance scaled by 1.12 and 0.88 for the slow and fast
+       corners and the resistance left nominal
+     - ``wrasse_pmv_slow.spef``, ``wrasse_pmv_typical.spef``, ``wrasse_pmv_fast.spef``
+   * - SDC
+     - constraints of the block, as written by the timer at the slow corner
+     - ``wrasse_pmv_func.sdc``, ``wrasse_pmv_func_off.sdc``, ``wrasse_pmv_shift.sdc``
+   * - UPF
+     - supplies, power domains, power states and isolation
+     - ``wrasse_pmv.upf``
+
+``make check-views`` reads every view back and compares it with the final database. Each Liberty model is placed alone in an
+empty top and timed against flat timing of the block with the same SPEF and the same mode's constraints, and every setup, hold
+and late clock-to-output arc must agree within 0.010 ns. Two limits apply. The models carry the late clock-to-output arc only,
+so their early arrival at the outputs is later than flat timing, and a hold check at the chip against an output of the block is
+optimistic. In release run 4 the difference at the slow corner is up to 1.66 ns in ``func`` (worst on ``scan_out[7]``) and up
+to 0.47 ns in ``func_off`` (worst on ``vrd_data[54]``). ``rst_pix_n``, ``rst_ahb_n``, ``pwr_sw_ack`` and ``pwr_sw_req`` are
+bounded by ``set_max_delay`` and are not compared. Every signal pin names ``VDD_AON`` and ``VSS`` as its supplies.
+
+What the figures rest on
+------------------------
+
+The corners are slow (1.08 V, 125 C) with 5% on-chip variation, typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Every timing
+figure and view uses the kit's standard-cell Liberty of its corner and the kit's SRAM Liberty. The kit characterizes the SRAMs'
+fast view at 1.32 V and -55 C, and that view stands in the block's fast corner, so every fast-corner figure that involves an
+SRAM arc rests on -55 C data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Source
+   * - outline, core, regions, pins, taps, obstructions
+     - LEF view and final DEF of release run 4
+   * - keep-out distances in the margin
+     - GDS view of release run 4
+   * - clock insertion delay, skew, SRAM lead, clock slew
+     - ``make report-clocks`` on release run 4 with its extracted SPEF, in ``build/clock_report``
+   * - scan chain lengths
+     - ``make scan-shift`` on the final netlist of release run 4, in ``build/scan_shift``
+   * - model against flat timing
+     - ``make check-views`` of release run 4, in ``build/views/checks``
+   * - search-phase power, static drop
+     - sign-off power and IR analysis of release run 4 at the typical corner, with the kit's typical SRAM Liberty and activity
+       without cell delays (estimate)
+   * - planned search-phase currents
+     - the specification's IR budget (estimate)

@@ -5,63 +5,67 @@ clock, finds the part's rotation and position by scoring an edge template with 3
 from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles after the window's last beat. It is built flat in
 IHP SG13G2 at 125 MHz with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
-![routed layout](runs/images/third_pass.png)
+The block is signed off: `make release` at commit f740f8e gave `SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off`
+and `shift` at the slow, typical and fast corners, and every own check passed (release run 4, `runs/fourth_pass.rst`). The run
+was made in a clean clone whose flow stages had been built there from the same stage inputs, every stage at 8 threads. Release
+1.0 is that commit's database and views.
 
-The documents are in `doc/`: the specification, the interface (ports, registers, verdict), integration notes and the review
-table of the plan.
+![routed layout, release run 4](runs/images/fourth_pass.png)
+
+The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
+of the plan.
 
 ## Targets and results
 
-The block is not signed off. The third pass (`runs/third_pass.rst`, run 3f) is routed, taken through two routed ECO rounds that
-keep every wire they do not change, and signed off in every mode and corner with `--record`: every group passes but setup at the
-slow corner in `func` (-0.083 ns at 5 endpoints) and antenna (1 net). The stages ran from the content of several commits, listed
-in the record; the figures below name run 3f and the commit of its last stage, ccd2b31.
+Every figure is from release run 4 at f740f8e (sign-off figures in `runs/signoff.csv`), unless it names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| verdict latency | exactly 6,400 cycles | 6,400 | 3f, ccd2b31 | closed |
-| search cycles | 5,760 | 5,760 | 3f, ccd2b31 | closed |
-| window period, back to back | at most 18,688 cycles | 18,688 | 3f, ccd2b31 | closed |
-| standard cells at synthesis | about 31,000 | 31,408 at LANES 30 (buffers aside) | 3f, d55bbe9 | closed |
-| bench, RTL and gate level | every run passes | 16 of 16 runs, 24 of 24 gate-level runs | 3f, ccd2b31 | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 3f, ccd2b31 | closed |
-| mutants | 85% over all, 70% in control | 28 of 30, 18 of 20 | 3f, ccd2b31 | closed |
-| die area | at most 4,300,000 um2 | 4,257,830 um2 (2,918.16 x 1,459.08 um) | 3f, ccd2b31 | closed |
-| utilization, cells and macros over the core | 52% | 51.38% | 3f, ccd2b31 | closed |
-| static IR drop per rail | 1.6% at search-phase power | 0.73% worst rail (VSS; VDD_AON 0.32%, VDD_SW 0.42%; workload) | 3f, ccd2b31 | closed |
-| setup, clk_pix, slow corner | 0 ns | -0.083 ns func (5 endpoints, TNS -0.210 ns, `final_phase` to the reduction tree's first level); func_off met | 3f, ccd2b31 | open |
-| setup, clk_ahb, slow corner | 0 ns | met | 3f, ccd2b31 | closed |
-| hold, every mode and corner | 0 ns | +0.052 ns worst, SRAM inputs included | 3f, ccd2b31 | closed |
-| recovery and removal | 0 ns | met | 3f, ccd2b31 | closed |
-| slew, capacitance, fanout, port buffers | none over | none over | 3f, ccd2b31 | closed |
-| routing (router's check) | clean | clean, TopMetal1 included | 3f, ccd2b31 | closed |
-| DRC (kit deck with extra rules) | 0 | 0 of 862 rules, TM1.b included | 3f, ccd2b31 | closed |
-| LVS | clean | clean, SRAMs as black boxes | 3f, ccd2b31 | closed |
-| antenna | 0 nets | 1 net (ratio 229 against 200, Metal2, `u_sw.u_reduction.level[2].score[89]`) | 3f, ccd2b31 | open |
-| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes, input gates closed 39.6 ns after the fall | 3f, ccd2b31 | closed |
-| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 3f, ccd2b31 | closed |
-| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | -0.045 to +0.322 ns; window banks 0, 1 and 6 up to 0.045 ns late | 3f, ccd2b31 | open |
-| power, workload, typical corner | (report) | 112.7 mW | 3f, ccd2b31 | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 groups pass; open slack and antenna; routing, drc and electrical fail only on rows of `signoff/pending` that no longer fail (removed since) | 3f, ccd2b31 | open |
+| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 4, f740f8e | closed |
+| search cycles | 5,760 | 5,760 | 4, f740f8e | closed |
+| window period, back to back | at most 18,688 cycles | 18,688 | 4, f740f8e | closed |
+| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 4, f740f8e | closed |
+| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 4, f740f8e | closed |
+| coverage | 90% of lines and branches | 100% and 100% | 4, f740f8e | closed |
+| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 4, f740f8e | closed |
+| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 4, f740f8e | closed |
+| utilization, cells and macros over the core | 52% | 51.43% | 4, f740f8e | closed |
+| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 4, f740f8e | closed |
+| setup, every mode, slow corner | 0 ns | +0.152 ns func, +0.228 ns func_off, +3.402 ns shift | 4, f740f8e | closed |
+| hold, every mode and corner | 0 ns | +0.052 ns worst (fast), SRAM inputs included | 4, f740f8e | closed |
+| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 4, f740f8e | closed |
+| routing (router's check) | clean | 0 violations, TopMetal1 included | 4, f740f8e | closed |
+| DRC (kit deck with extra rules) | 0 | 0 | 4, f740f8e | closed |
+| LVS | clean | clean, SRAMs as black boxes | 4, f740f8e | closed |
+| antenna | 0 nets | 0 | 4, f740f8e | closed |
+| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 4, f740f8e | closed |
+| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 4, f740f8e | closed |
+| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 4, f740f8e | closed |
+| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.033 to 0.278 ns | 4, f740f8e | closed |
+| hand-off views (own check) | every view read back, Liberty within 0.010 ns of flat timing | `check-views` passes | 4, f740f8e | closed |
+| power, workload, typical corner | (report) | 116.9 mW | 4, f740f8e | reported |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable | 4, f740f8e | closed |
 
-Clock trees of run 3f (`make report-clocks`, extracted parasitics, one corner a session), in ns:
+Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
-| clk_pix, always-on | 1,775 | 3.414 / 3.462 / 3.522 | 0.108 | 0.095 | 0.085 | 0.059 |
-| clk_pix, switched | 3,457 | 3.508 / 3.681 / 3.759 | 0.251 | 0.181 | 0.141 | 0.095 |
-| clk_pix, SRAMs | 15 | 3.358 / 3.528 / 3.726 | 0.368 | 0.262 | 0.193 | 0.061 |
-| clk_pix, port registers | 111 | 3.438 / 3.488 / 3.753 | 0.316 | 0.160 | 0.096 | 0.056 |
-| clk_ahb, always-on | 390 | 1.309 / 1.355 / 1.424 | 0.115 | 0.096 | 0.082 | 0.067 |
-| clk_ahb, port registers | 86 | 1.314 / 1.361 / 1.424 | 0.110 | 0.089 | 0.073 | 0.049 |
+| clk_pix, always-on | 1,775 | 3.522 / 3.567 / 3.611 | 0.090 | 0.069 | 0.054 | 0.071 |
+| clk_pix, switched | 3,517 | 3.381 / 3.492 / 3.571 | 0.191 | 0.138 | 0.108 | 0.051 |
+| clk_pix, SRAMs | 15 | 3.213 / 3.357 / 3.459 | 0.246 | 0.242 | 0.221 | 0.079 |
+| clk_pix, port registers | 110 | 3.468 / 3.555 / 3.610 | 0.142 | 0.143 | 0.174 | 0.059 |
+| clk_ahb, always-on | 390 | 1.320 / 1.383 / 1.432 | 0.112 | 0.077 | 0.059 | 0.061 |
+| clk_ahb, port registers | 86 | 1.320 / 1.350 / 1.423 | 0.103 | 0.069 | 0.052 | 0.061 |
 
 RTL freeze: the RTL is frozen at commit 321f3b9. A later RTL change needs a reason from a report, a review or a failing test.
 Since the freeze: 08a0a5e moves the in-window lane compares from the address stage to the shifter, for the first full pass's
 worst setup path (-1.810 ns). 07fc773 adds the bank stage in front of the window banks and sums the lane's score in its
 accumulate cycle, for the second pass's worst path (-0.225 ns at window bank 10), and stops the switched clock an edge before the
 input gates close, for the rail-cut simulation. d55bbe9 computes each lane's distance code in the shifter, for a path that bound
-at global route (-1.326 ns). Each change kept 7 cycles from template read to accumulate; bench, coverage and mutants pass, and
-the review of the change is in `doc/design_review.rst` (T1 to T5).
+at global route (-1.326 ns). a185871 registers each reduction tree leaf's select and forms the neighbour maxima ahead of the
+`best_moved` select, for the third pass's worst paths (-0.083 ns). Each change kept 7 cycles from template read to accumulate
+and the outputs cycle for cycle; bench, coverage and mutants pass, and the review of each change is in `doc/design_review.rst`
+(T1 to T6).
 
 ## Tools
 
@@ -76,14 +80,16 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make signoff       # the whole sign-off on the final layout, then the own checks below
     make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR and clock reports
     make views         # GDS, LEF, Liberty (func and func_off, three corners), netlists, SPEF, SDC and UPF
+    make release       # recorded sign-off and own checks, views, view check, then signoff --release
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
 `make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the flow through global
 placement with the floorplan and region checks, and `signoff run --early` on the placed database. Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
 changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
-(`flow/eco.tcl`, `make eco`) is part of the chain: on the extracted routes it balances each SRAM clock between its input and
-output slack, puts diodes on the nets near the antenna rule and repairs slew, setup and hold. It keeps every routed wire that it
+(`flow/eco.tcl`, `make eco`) is part of the chain and runs three rounds: on the extracted routes each round leads any SRAM clock
+that arrives less than 0.15 ns before the switched registers, balances each SRAM clock between its input and output slack, puts
+diodes on the nets near the antenna rule and repairs slew, setup and hold. It keeps every routed wire that it
 does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
 misreads (`runs/third_pass.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
@@ -99,26 +105,28 @@ and a changed Liberty arc).
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and its cases, the RTL (frozen at 321f3b9, three timing changes
-since), the bench with full coverage, the constraints by mode with one proved false path, the UPF, the flow to a routed database
-and GDS with scan, clock trees, SRAM clock buffers, antenna repair and a routed ECO that keeps its routes, hold, recovery, slew,
-capacitance and port buffers, routing and LVS, the rail cut of R3, the own checks with their bad inputs, the hand-off views and
-their check.
+Closed: every target above. The specification and interface, the reference model and its cases, the RTL (frozen at 321f3b9,
+four timing changes since), the bench with full coverage, the constraints by mode with one proved false path, the UPF, the flow
+to a routed database and GDS with scan, clock trees, SRAM clock buffers and lead, antenna repair and a three-round routed ECO
+that keeps its routes, the own checks with their bad inputs, the hand-off views with their check, and the integration notes.
 
-Open, each failed sign-off item in `signoff/pending` with its figure:
-- Setup at the slow corner in `func`: -0.083 ns at 5 endpoints, TNS -0.210 ns, from the reduction's `final_phase` through a
-  3.7 ns buffer tree that broadcasts it to the tree's input selects. The ECO's repair meets +0.062 ns on its estimate in each
-  round and loses 0.11 to 0.15 ns when its changed nets are routed; a third round by hand left -0.05 ns.
-- One antenna net (ratio 229 against 200 on Metal2). A third ECO round by hand left none.
-- The SRAM clock lead, an own check: window banks 0, 1 and 6 are clocked up to 0.045 ns after the switched registers' mean.
-- Detours at global route: the placement gathers logic at the core's centre and at the mouths of row A's gaps, and every
-  incremental global route after a repair took detours there (runs 3a to 3f). At global route, run 3f read -0.910 ns before the
-  false path was in the constraints, which misses the bar of at least 0 ns before detailed routing.
+Open, none of them a sign-off item (`signoff/pending` is empty):
+- The routed ECO times the nets that its repairs make without any wire, since it reads the extraction alone. In run 4 its first
+  round split broadcast nets that its diodes had pushed over the fanout limit and left -0.798 ns, which the second round
+  repaired (`runs/fourth_pass.rst`). Reading a placement estimate ahead of the extraction gives new nets their wires and is the
+  next change to the ECO.
+- The SRAM clock lead step estimates its gain without the new wire: run 4's moves read 0.21 to 0.39 ns before routing and 0.03
+  to 0.29 ns after. Every SRAM is inside the band at the slow corner; at the fast corner four read up to 0.052 ns after the
+  registers' mean.
+- The die follows the synthesis area at 52% utilization, so the reduction change of a185871 grew it by 0.5% to 4,279,919 um2,
+  within the locked 4,300,000 um2.
 - Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
   enable (`runs/first_full_pass.rst`).
+- The hand-off Liberty models carry the late clock-to-output arc only, so the early arrival at the outputs is later than flat
+  timing; the integration notes give the figure.
 - The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its supply commands, so the flow builds the domains from
   its own regions.
-- A rebuild by `make` from the recording commit runs every stage at 8 threads with that commit's files, while run 3f's stages
-  ran at 6 to 12 threads from the commits named in `runs/third_pass.rst`, so it does not repeat run 3f exactly.
+- `make -j views check-views` races, since `check-views` reads the views without building them; run them one after the other
+  (`make release` does).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -9,3 +9,4 @@
 | first-full-pass | 8caca8b (stages), 7e3dae0 (final, sign-off) | detailed route, GDS, whole `signoff run` in func, func_off and shift at slow, typical and fast | -1.810 (func, slow) | met | -258.8 (func, slow) | -0.131 worst | none | 0 (kit deck), 6 router violations | 44,824 cells, 51.7%, die 2,918 x 1,459 um | [first_full_pass.rst](first_full_pass.rst) |
 | second-pass | 01cadf3 (stages to detailed route), 97adc69 (ECO round 1), b727923 and after (round 2 variants) | two-round ECO variants, GDS, three whole `signoff run --record` | -0.225 (func, slow, round 1) | met | -0.647 (func, slow) | +0.026 worst | none | 0 router violations; TM1.b 3, 4 TopMetal1 spacing | 45,351 cells, 51.85% | [second_pass.rst](second_pass.rst) |
 | third-pass | d55bbe9 (synthesis to grid), 1ddf48a (placement to detailed route), a015e56 and ccd2b31 (two ECO rounds), the recording commit | six runs to global route (3a to 3f); run 3f to GDS and a whole `signoff run --record` | -0.083 (func, slow) | met | -0.210 (func, slow) | met | none | 0 (kit deck), router clean; 1 antenna net | 44,966 cells, 51.38% | [third_pass.rst](third_pass.rst) |
+| fourth-pass, release run 4 | a185871 (synthesis to global route), 32e3005 (detailed route, ECO, GDS), f740f8e (`make release`) | GDS, whole `signoff run --record`, own checks, views and their check, `signoff run --release` | +0.152 (func, slow) | met | 0 | +0.052 worst | none | 0 (kit deck), router clean, 0 antenna nets | 45,456 cells, 51.43%, die 2,925.72 x 1,462.86 um | [fourth_pass.rst](fourth_pass.rst) |
