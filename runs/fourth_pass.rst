@@ -141,4 +141,105 @@ band applies at the slow corner, and hold is signed off at every corner.
 Release run
 -----------
 
-(filled in from ``make release`` at f740f8e)
+``make release THREADS=8`` ran at f740f8e in the clone ``/work/run4`` from 15:52 UTC. ``make`` found every flow stage's input
+stamp unchanged and rebuilt none. The recorded sign-off ended with::
+
+    PASS  slack        60 of 60 items passed, 130 s
+    PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 2802 s
+    SIGNOFF PASS wrasse_pmv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote its 18 figures to ``runs/signoff.csv``. The own checks that follow it in ``make signoff`` all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``prove-inputs-gate``
+     - k-induction proof of the input gates' order, PASS
+   * - ``scan-shift``
+     - eight chains (390, 888, 887, 703, 704, 703, 704 and 703 flops, 5,682 in all) shifted through the final netlist, PASS
+   * - ``four-state-rtl``, ``four-state-netlist``
+     - no unknown output after reset, PASS
+   * - ``powered-off``
+     - verdicts 6,400 cycles after the end mark with checked 0 and the coarse rotation, no unknown output; rail cut: isolation
+       closed 23.6 ns and the input gates 39.6 ns after the acknowledge fell, PASS
+   * - ``check-regions-final``
+     - PASS
+   * - ``check-utilization``
+     - 51.43% against 52.0%, PASS
+   * - ``check-tm2``
+     - no TopMetal2 shape, PASS
+   * - ``report-ir``
+     - report
+   * - ``report-clocks``
+     - SRAM lead 0.033 to 0.278 ns (mean 0.134 ns) at the slow corner, PASS
+
+``make views`` found the views current (they were built from the same database before the release run started) and
+``make check-views`` passed every check: the GDS (236 cells, top cell ``wrasse_pmv``, 35 layers, no TopMetal2, box
+2,925.72 x 1,462.86 um), the abstract and netlists, the six Liberty models against flat timing (0 arcs over 0.010 ns with the
+derates) and the three SDC views. The release bars followed as a run of their own, since the command compares a release with
+the record: ``signoff run signoff/wrasse_pmv.toml --release``.
+
+It compared the 20 recorded figures and passed::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wrasse_pmv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release: PASS
+
+The whole release run took 79 minutes (15:52 to 17:11 UTC): 48 minutes for the recorded sign-off, whose DRC was its longest
+check (2,802 s), 9 for the own checks and the view check, and 22 for the release bars.
+
+Sign-off figures of the release run, slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3f
+     - Release run 4
+   * - setup, func
+     - -0.083 ns
+     - +0.152 ns
+   * - setup, func_off
+     - met
+     - +0.228 ns
+   * - hold, worst (fast)
+     - +0.052 ns
+     - +0.052 ns
+   * - antenna nets
+     - 1
+     - 0
+   * - SRAM clock lead
+     - -0.045 to +0.322 ns
+     - +0.033 to +0.278 ns
+   * - cells placed
+     - 44,966
+     - 45,456
+   * - utilization
+     - 51.38%
+     - 51.43%
+   * - die area
+     - 4,257,830 um2
+     - 4,279,919 um2
+   * - wire length
+     -
+     - 3,193,836 um
+   * - power, workload, typical
+     - 112.7 mW
+     - 116.9 mW
+   * - IR drop, worst rail
+     - 0.73% (VSS)
+     - 0.74% (VSS)
+
+The stricter antenna deck of the kit notes ran on the GDS as a report after the release run (``klayout -b -r strict.drc``, 12
+minutes). It flags four gates, each as a pair of fingers: a gate of ``u_sw.u_reduction.previous[86]`` at 201.5 (Metal2), one of
+``u_sw.u_reduction.level[4].score[13]`` at 200.8 (Metal4) and an input gate inside window bank 10's SRAM at 202.3 (Metal3), all
+within the 220 that the notes allow, and an input gate inside window bank 3's SRAM at (1,681.3, 664.5) um at 255.1, cumulative
+to Metal4, which is above it. The sign-off's antenna check and the kit's deck pass on every net; the kit's deck counts a driver
+that only a higher metal joins, which the stricter copy does not. This is listed as open: a diode beside that SRAM pin in an ECO round is
+the fix, and was not made after the release.
+
+Not run in the release run: ``test-check-views`` and the other tests that show each own check failing on a bad input. They
+read no layout of this run, and CI does not run them.

@@ -6,7 +6,8 @@ from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles afte
 IHP SG13G2 at 125 MHz with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
 The block is signed off: `make release` at commit f740f8e gave `SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off`
-and `shift` at the slow, typical and fast corners, and every own check passed (release run 4, `runs/fourth_pass.rst`). The run
+and `shift` at the slow, typical and fast corners, every own check and the view check passed, and the release bars that
+followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 4, `runs/fourth_pass.rst`). The run
 was made in a clean clone whose flow stages had been built there from the same stage inputs, every stage at 8 threads. Release
 1.0 is that commit's database and views.
 
@@ -44,7 +45,7 @@ Every figure is from release run 4 at f740f8e (sign-off figures in `runs/signoff
 | SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.033 to 0.278 ns | 4, f740f8e | closed |
 | hand-off views (own check) | every view read back, Liberty within 0.010 ns of flat timing | `check-views` passes | 4, f740f8e | closed |
 | power, workload, typical corner | (report) | 116.9 mW | 4, f740f8e | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable | 4, f740f8e | closed |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 4, f740f8e | closed |
 
 Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
 
@@ -120,6 +121,9 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   registers' mean.
 - The die follows the synthesis area at 52% utilization, so the reduction change of a185871 grew it by 0.5% to 4,279,919 um2,
   within the locked 4,300,000 um2.
+- The stricter antenna deck of the kit notes, run on the GDS as a report, flags one input gate inside window bank 3's SRAM at
+  a ratio of 255.1 (cumulative to Metal4), above the 220 that the notes allow; three more gates read 200.8 to 202.3. Sign-off's
+  antenna check and the kit's deck pass. A diode beside that SRAM pin is the fix for the next layout change.
 - Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
   enable (`runs/first_full_pass.rst`).
 - The hand-off Liberty models carry the late clock-to-output arc only, so the early arrival at the outputs is later than flat
