@@ -241,5 +241,10 @@ to Metal4, which is above it. The sign-off's antenna check and the kit's deck pa
 that only a higher metal joins, which the stricter copy does not. This is listed as open: a diode beside that SRAM pin in an ECO round is
 the fix, and was not made after the release.
 
-Not run in the release run: ``test-check-views`` and the other tests that show each own check failing on a bad input. They
-read no layout of this run, and CI does not run them.
+The tests that show each own check failing on a bad input are not part of ``make release``. They ran after it at f740f8e on
+the release database (``make -k test-check-views test-checks test-four-state test-layout-checks test-scan-shift
+test-prove-inputs-gate``), and every check failed on its bad input as it must: the view check on a moved LEF pin and on a
+changed Liberty arc, the floorplan check on a rotated macro, the region check on a misplaced buffer and a wrong supply, the
+four-state simulations on an undriven request and unclamped outputs, the TM2.bR check on lines too close (and passed lines
+just inside the rule), the utilization check on a shrunk core, the clock report on a late SRAM clock, the scan trace and shift
+on a broken chain, and the proof on an early reset release.
