@@ -124,7 +124,7 @@ $(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts_repair.sha $(FLOW_BUILD)/6_1_cts_tree.odb
 
 # Routing
 $(STAMPS)/global_route.sha: $(STAMPS)/cts_repair.sha FORCE
-	$(call input_stamp,$< flow/global_route.tcl $(COMMON_TCL) $(call settings,route))
+	$(call input_stamp,$< flow/global_route.tcl $(COMMON_TCL) $(call settings,floorplan route))
 
 $(FLOW_BUILD)/7_global_route.odb: $(STAMPS)/global_route.sha $(FLOW_BUILD)/6_cts.odb
 	$(call openroad_stage,global_route)

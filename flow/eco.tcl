@@ -26,6 +26,11 @@ foreach {corner scale} $::flow(corner_capacitance) {
   write_spef $::build/$::env(ECO_OUTPUT)_$corner.spef
   set previous_scale $scale
 }
+# Estimate every net from the placement first, and read the extraction over
+# it. A net that the repairs below make then has a wire from its placement;
+# with the extraction alone it had none, and in release run 4 the first round
+# split broadcast nets on zero-wire timing and left -0.798 ns.
+estimate_parasitics -placement
 foreach {corner scale} $::flow(corner_capacitance) {
   read_spef -corner $corner $::build/$::env(ECO_OUTPUT)_$corner.spef
 }

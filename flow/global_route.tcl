@@ -1,11 +1,86 @@
 # Global routing of wrasse_pmv
 
 source [file join [file dirname [info script]] common.tcl]
-read_settings route
+read_settings floorplan route
 
 set ::clock_tree_built 1
 load_stage $::build/6_cts.odb
 set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
+
+# Driver of a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Put a diode beside each SRAM input that logic drives, and beside each input
+# port. The stricter reading of the kit's antenna deck counts a gate as exposed
+# until a diffusion joins its net, and a route that climbs over the SRAM rows
+# joins the SRAM pin to its driver only on a higher metal: in release run 4 one
+# window bank input read 255.1, over the 220 that may stand. The repair at
+# global route sees the SRAMs' gate areas in their abstracts but judges the
+# kit's milder rule. The block's own inputs take a diode too, since the chip's
+# router sees no gate area behind the pins of the block's abstract.
+proc place_input_diodes {} {
+  set block [block]
+  set master [[ord::get_db] findMaster $::flow(input_diode)]
+  set core [$block getCoreArea]
+  set inset [dbu 2.0]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "A_CLK"} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver == "" || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - [dbu [expr {$::flow(macro_halo) + 2.0}]]}]
+      } else {
+        set y [expr {[$macro_box yMax] + [dbu [expr {$::flow(macro_halo) + 2.0}]]}]
+      }
+      set name "diode_sram_[string map {. _ [ _ ] _ \\ ""} [plain_name $inst]]_[string map {[ _ ] _} [[$iterm getMTerm] getName]]"
+      lappend diodes [list $name $net $x $y sram]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] != "INPUT" || [$bterm getSigType] in {POWER GROUND} || $net == "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+    lappend diodes [list "diode_port_[string map {[ _ ] _} [$bterm getName]]" $net $x $y port]
+  }
+  set counts {sram 0 port 0}
+  foreach entry $diodes {
+    lassign $entry name net x y kind
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    dict incr counts $kind
+  }
+  puts "input diodes: [dict get $counts sram] at SRAM inputs, [dict get $counts port] at input ports"
+  join_new_cells_to_regions
+  connect_supplies
+  detailed_placement
+}
+place_input_diodes
 
 # Keep signals off Metal4 over the SRAMs. Their supply pins run over them on
 # Metal4, and routes between those pins left shorts that the detailed router
