@@ -249,7 +249,7 @@ function automatic void ahb_wait_cycle(bit response_error);
   ahb_data_waits++;
   if (ahb_data_waits > 2000 && !ahb_data_reset) begin
     fail($sformatf("%s: no response after 2000 cycles", transfer_text(t)));
-    $finish;
+    $fatal(1, "bench stopped");
   end
 endfunction
 

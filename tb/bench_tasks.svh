@@ -298,7 +298,7 @@ task automatic load_case(string name);
   if (case_window[WINDOW_PIXELS - 1][15:14] != 2'b00 || case_edge[2047][32] || case_feature[511][32] ||
       case_config[2][32] || case_expected[2][64]) begin
     fail($sformatf("case %s: a file in %s is missing or short", name, folder));
-    $finish;
+    $fatal(1, "bench stopped");
   end
   for (int i = 0; i < WINDOW_PIXELS; i++)
     window_pixel[i] = case_window[i][13:0];
@@ -434,9 +434,11 @@ task automatic finish_run();
     fail("verdicts still pending at the end of the run");
   note($sformatf("%0d checks, %0d verdicts, %0d AHB transfers, template access wait states %0d to %0d, %0d ended with ERROR",
                  checks, verdicts_seen, ahb_issued, memory_waits_min, memory_waits_max, memory_errors));
-  if (failures == 0)
+  // Exit with an error status on a failure, so that a script sees it too
+  if (failures == 0) begin
     $display("BENCH PASS");
-  else
-    $display("BENCH FAIL %0d failures", failures);
-  $finish;
+    $finish;
+  end
+  $display("BENCH FAIL %0d failures", failures);
+  $fatal(1, "bench failed");
 endtask

@@ -107,7 +107,7 @@ module wrasse_pmv_tb;
     $display("BENCH FAIL [%0.1f ns, pix edge %0d, ahb edge %0d] %s", $realtime, pix_cycle, ahb_cycle, message);
     if (failures >= failure_limit) begin
       $display("BENCH FAIL stopping after %0d failures", failures);
-      $finish;
+      $fatal(1, "bench stopped on its failure limit");
     end
   endfunction
 
@@ -183,7 +183,7 @@ module wrasse_pmv_tb;
     while ($realtime < watchdog_ns)
       #(10000.0);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
-    $finish;
+    $fatal(1, "bench stopped");
   end
 
   // Run the selected test
