@@ -121,6 +121,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion
 
 # Repair antennas with margin, since the detailed routes come out longer
 repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin)
+
+# Repair setup and hold again on the final routes. Legalization, the changed
+# routes and the diodes move cells and wires after the repair above: in run 5
+# the repair ended at +0.006 ns and the final routes read -0.133 ns.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -skip_gate_cloning
+repair_timing -hold -hold_margin $::flow(hold_margin) -skip_gate_cloning
+join_new_cells_to_regions
+connect_supplies
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_antennas.rpt
+repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin)
 check_antennas -report_file $::env(REPORTS)/antennas_global_route.rpt
 
 # Report timing on the routes
