@@ -16,7 +16,8 @@ CLOCK_PARASITICS ?= $(if $(filter $(FINAL_DB),$(CLOCK_DB)),spef,estimate)
 
 GDS_VIEW := $(VIEWS)/wrasse_pmv.gds
 LEF_VIEW := $(VIEWS)/wrasse_pmv.lef
-LIB_VIEWS := $(foreach mode,$(VIEW_POWER_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wrasse_pmv_$(mode)_$(corner).lib))
+LIB_VIEWS := $(foreach mode,$(VIEW_POWER_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(VIEWS)/wrasse_pmv_$(mode)_$(corner).lib $(VIEWS)/wrasse_pmv_$(mode)_$(corner)_early.lib))
 NETLIST_VIEWS := $(VIEWS)/wrasse_pmv.v $(VIEWS)/wrasse_pmv.pg.v
 SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wrasse_pmv_$(corner).spef)
 SDC_VIEWS := $(foreach mode,$(VIEW_SDC_MODES),$(VIEWS)/wrasse_pmv_$(mode).sdc)
@@ -63,14 +64,19 @@ $(VIEWS)/wrasse_pmv_%.spef: $(wildcard $(FINAL_DB)) scripts/views/write_spef.tcl
 	$(call print_written,$@)
 
 # Timing models of each power state, one session a corner, since with several
-# corners loaded the fast model takes the slow corner's delays
+# corners loaded the fast model takes the slow corner's delays. Each session
+# writes the late model and the early one, which differ in their
+# clock-to-output tables only.
 define lib_view
-$(VIEWS)/wrasse_pmv_$(1)_$(2).lib: $(VIEWS)/wrasse_pmv_$(2).spef $(wildcard $(FINAL_DB)) $(call MODE_SDC,$(1)) \
-		scripts/views/write_lib.tcl scripts/views/port_timing.tcl $(VIEW_TCL)
+$(VIEWS)/wrasse_pmv_$(1)_$(2).lib $(VIEWS)/wrasse_pmv_$(1)_$(2)_early.lib &: $(VIEWS)/wrasse_pmv_$(2).spef \
+		$(wildcard $(FINAL_DB)) $(call MODE_SDC,$(1)) scripts/views/write_lib.tcl scripts/views/port_timing.tcl $(VIEW_TCL)
 	$$(call require_input,$(FINAL_DB))
+	@start=$$$$(date +%s); \
 	VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEWS)/wrasse_pmv_$(2).spef \
-		VIEW_OUTPUT=$$@ $$(OPENROAD) scripts/views/write_lib.tcl 2>&1 | tee $(VIEW_LOGS)/lib_$(1)_$(2).log
-	$$(call print_written,$$@)
+		VIEW_OUTPUT=$(VIEWS)/wrasse_pmv_$(1)_$(2).lib VIEW_EARLY_OUTPUT=$(VIEWS)/wrasse_pmv_$(1)_$(2)_early.lib \
+		$$(OPENROAD) scripts/views/write_lib.tcl 2>&1 | tee $(VIEW_LOGS)/lib_$(1)_$(2).log; \
+	echo "lib_$(1)_$(2) took $$$$(( $$$$(date +%s) - start )) s"
+	$$(call print_written,$(VIEWS)/wrasse_pmv_$(1)_$(2).lib $(VIEWS)/wrasse_pmv_$(1)_$(2)_early.lib)
 endef
 $(foreach mode,$(VIEW_POWER_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lib_view,$(mode),$(corner)))))
 
@@ -184,7 +190,8 @@ view-check-lib.%: view-check-facts
 		VIEW_CORNER=$(call view_corner,$*) VIEW_SPEF=$(VIEWS)/wrasse_pmv_$(call view_corner,$*).spef \
 		VIEW_FIGURES=$(VIEW_CHECKS)/flat_$(subst .,_,$*).txt $(OPENROAD) scripts/views/check_timing_flat.tcl)
 	$(call view_check,lib_$(subst .,_,$*),env VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-		VIEW_LIB=$(VIEWS)/wrasse_pmv_$(subst .,_,$*).lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_LIB=$(VIEWS)/wrasse_pmv_$(subst .,_,$*).lib VIEW_EARLY_LIB=$(VIEWS)/wrasse_pmv_$(subst .,_,$*)_early.lib \
+		VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
 		VIEW_FIGURES=$(VIEW_CHECKS)/flat_$(subst .,_,$*).txt VIEW_FACTS=$(VIEW_FACTS) \
 		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl)
 
@@ -192,8 +199,9 @@ view-check-sdc.%:
 	$(call view_check,sdc_$*,env VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=$* VIEW_SDC=$(VIEWS)/wrasse_pmv_$*.sdc \
 		VIEW_SPEF=$(VIEWS)/wrasse_pmv_slow.spef $(OPENROAD) scripts/views/check_sdc.tcl)
 
-# The view checks must fail on an abstract with one pin moved and on a model
-# with one setup check changed
+# The view checks must fail on an abstract with one pin moved, on a model with
+# one setup check changed, on an early model with one clock-to-output arc
+# changed and on a missing early model
 test-check-views: LAYOUT_CASES = $(VIEW_CASES)
 test-check-views:
 	@mkdir -p $(VIEW_CASES)
@@ -209,7 +217,22 @@ test-check-views:
 	VIEW_DB=$(abspath $(FINAL_DB)) VIEW_MODE=func VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/wrasse_pmv_slow.spef \
 		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt $(OPENROAD) scripts/views/check_timing_flat.tcl
 	$(call expect_failure,check_lib,changed_lib_arc,\
-		VIEW_MODE=func VIEW_CORNER=slow VIEW_LIB=$(VIEW_CASES)/changed_lib_arc.lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_MODE=func VIEW_CORNER=slow VIEW_LIB=$(VIEW_CASES)/changed_lib_arc.lib \
+		VIEW_EARLY_LIB=$(VIEWS)/wrasse_pmv_func_slow_early.lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
 		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt VIEW_FACTS=$(VIEW_CASES)/database.txt \
 		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl,\
-		pix_valid rise setup differs by -0.5000 ns)
+		pix_valid rise setup differs by)
+	CASE_INPUT=$(VIEWS)/wrasse_pmv_func_slow_early.lib CASE_OUTPUT=$(VIEW_CASES)/changed_early_arc.lib \
+		tclsh tests/cases/changed_early_arc.tcl
+	$(call expect_failure,check_lib,changed_early_arc,\
+		VIEW_MODE=func VIEW_CORNER=slow VIEW_LIB=$(VIEWS)/wrasse_pmv_func_slow.lib \
+		VIEW_EARLY_LIB=$(VIEW_CASES)/changed_early_arc.lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt VIEW_FACTS=$(VIEW_CASES)/database.txt \
+		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl,\
+		vrd_valid rise clock to output min differs by)
+	$(call expect_failure,check_lib,missing_early_lib,\
+		VIEW_MODE=func VIEW_CORNER=slow VIEW_LIB=$(VIEWS)/wrasse_pmv_func_slow.lib \
+		VIEW_EARLY_LIB=$(VIEW_CASES)/missing_early.lib VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+		VIEW_FIGURES=$(VIEW_CASES)/flat_func_slow.txt VIEW_FACTS=$(VIEW_CASES)/database.txt \
+		VIEW_NETLIST=$(VIEWS)/wrasse_pmv.v $(VIEW_STA) scripts/views/check_lib.tcl,\
+		missing_early.lib is missing)

@@ -3,6 +3,7 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set model $::env(VIEW_LIB)
+set early_model $::env(VIEW_EARLY_LIB)
 set tolerance $::env(VIEW_TOLERANCE)
 set repository [file normalize [file join [file dirname [info script]] .. ..]]
 set failures 0
@@ -47,35 +48,38 @@ foreach line [split [read_text $::env(VIEW_FACTS)] "\n"] {
   }
 }
 
-# Check the supplies that the model names
-say "reading $model"
-if {![file exists $model]} {
-  say "FAIL, $model is missing"
-  exit 1
-}
-set text [read_text $model]
-set pg_pins [lsort [lmap {match name} [regexp -all -inline {pg_pin\("([^"]+)"\)} $text] {set name}]]
-if {$pg_pins != {VDD_AON VDD_SW VSS}} {
-  fail "the model's supply pins are [join $pg_pins {, }]"
-}
-set related 0
-foreach {match pin body} [regexp -all -inline {pin\("([^"]+)"\) \{\n([^\n]*\n[^\n]*\n[^\n]*\n[^\n]*)} $text] {
-  if {![dict exists $supplies $pin]} {
-    continue
+# Check the supplies that each model names
+foreach path [list $model $early_model] {
+  say "reading $path"
+  if {![file exists $path]} {
+    say "FAIL, $path is missing"
+    exit 1
   }
-  set expected [dict get $supplies $pin]
-  if {![regexp {related_power_pin : "?([^";]+)} $body -> power] || $power != $expected} {
-    fail "pin $pin of the model is not related to $expected"
-  } elseif {![regexp {related_ground_pin : "?([^";]+)} $body -> ground] || $ground != "VSS"} {
-    fail "pin $pin of the model is not related to VSS"
-  } else {
-    incr related
+  set text [read_text $path]
+  set pg_pins [lsort [lmap {match name} [regexp -all -inline {pg_pin\("([^"]+)"\)} $text] {set name}]]
+  if {$pg_pins != {VDD_AON VDD_SW VSS}} {
+    fail "the supply pins of [file tail $path] are [join $pg_pins {, }]"
   }
-}
-say "Liberty $mode $corner: supply pins [join $pg_pins {, }], $related of [dict size $supplies] signal pins\
-  related to their supply"
-if {$related < [dict size $supplies]} {
-  fail "[expr {[dict size $supplies] - $related}] signal ports have no pin related to their supply in the model"
+  set related 0
+  foreach {match pin body} [regexp -all -inline {pin\("([^"]+)"\) \{\n([^\n]*\n[^\n]*\n[^\n]*\n[^\n]*)} $text] {
+    if {![dict exists $supplies $pin]} {
+      continue
+    }
+    set expected [dict get $supplies $pin]
+    if {![regexp {related_power_pin : "?([^";]+)} $body -> power] || $power != $expected} {
+      fail "pin $pin of [file tail $path] is not related to $expected"
+    } elseif {![regexp {related_ground_pin : "?([^";]+)} $body -> ground] || $ground != "VSS"} {
+      fail "pin $pin of [file tail $path] is not related to VSS"
+    } else {
+      incr related
+    }
+  }
+  say "Liberty $mode $corner: [file tail $path] has supply pins [join $pg_pins {, }], $related of\
+    [dict size $supplies] signal pins related to their supply"
+  if {$related < [dict size $supplies]} {
+    fail "[expr {[dict size $supplies] - $related}] signal ports have no pin related to their supply in\
+      [file tail $path]"
+  }
 }
 
 # Place the model alone in a top of the netlist's ports
@@ -94,30 +98,45 @@ puts $handle "  wrasse_pmv u_block ([join [lmap {direction range name} $ports {f
 puts $handle "endmodule"
 close $handle
 
+# Read the late model for max paths and the early one for min paths, as a
+# chip's timer does
 if {[catch {
   read_liberty $cell_library
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early_model
   read_verilog $top
   link_design wrasse_pmv_top
 } message]} {
-  say "FAIL, cannot read $model: $message"
+  say "FAIL, cannot read [file tail $model] and [file tail $early_model]: $message"
   exit 1
 }
 
-# Take the clocks of the mode's constraints without derates, which the model
-# holds. The port budgets are replaced by the flat arrivals.
+# Take the clocks of the mode's constraints. The port budgets are replaced by
+# the flat arrivals.
 foreach line [split [read_text [file join $repository constraints wrasse_pmv_$mode.sdc]] "\n"] {
   if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
     eval $line
   }
 }
 
+# Drive, load and derate the ports as the block's constraints do, so that
+# each arc is timed from the same driver as in flat timing. The model holds
+# its own derates, so its instance is timed at 1.0.
+set drives {}
+foreach line [split [read_text [file join $repository constraints wrasse_pmv_common.sdc]] "\n"] {
+  if {[regexp {^(set_driving_cell|set_load|set_timing_derate) } $line]} {
+    eval $line
+    lappend drives $line
+  }
+}
+foreach side {early late} {
+  set_timing_derate -$side -cell_delay 1.0 [get_cells u_block]
+}
+say "Liberty $mode $corner: ports of the empty top set as in the constraints: [join $drives {; }]"
+
 # Propagate the clocks, or else the timer takes the model's insertion delay
-# back out of its arcs as it does for ideal clocks. The ports get no drivers,
-# since the model's arcs already hold the drive of the block's constraints.
+# back out of its arcs as it does for ideal clocks
 set_propagated_clock [all_clocks]
-regexp {set_load (\S+) } [read_text [file join $repository constraints wrasse_pmv_common.sdc]] -> port_load
-set_load $port_load [all_outputs]
 foreach figure $figures {
   lassign $figure setting direction port rf side clock
   if {$direction == "output"} {
@@ -187,11 +206,6 @@ proc summary {title differences judged} {
       [tcl::mathfunc::max {*}$values]] : "none timed"}]
     say [format "%s: %-20s %4d arcs, %s, largest at %s%s" $title $kind [llength $entries] $range \
       [lindex $largest 2] [expr {$missing ? ", $missing arcs missing" : ""}]]
-    # The writer keeps only the late clock-to-output arc, which then stands
-    # for the early one as well, so the early arrival is reported and not judged
-    if {$kind == "clock to output min"} {
-      continue
-    }
     foreach entry $entries {
       if {abs([lindex $entry 1]) > $tolerance} {
         incr over
@@ -212,6 +226,8 @@ lassign [compare 1] compared differences
 say "Liberty $mode $corner: $compared arcs against flat timing with the constraints' derates,\
   tolerance $tolerance ns"
 set over [summary "with derates   " $differences 1]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 lassign [compare 0] compared differences
 set plain [summary "without derates" $differences 0]
 say "Liberty $mode $corner: $over arcs over the tolerance against derated flat timing, $plain against flat timing\
@@ -222,7 +238,7 @@ foreach port $excepted {
 }
 
 if {$failures > 0} {
-  say "FAIL, $failures problems in [file tail $model]"
+  say "FAIL, $failures problems in [file tail $model] and [file tail $early_model]"
   exit 1
 }
 say "Liberty $mode $corner: PASS"
