@@ -255,7 +255,7 @@ ci-early: global_place
 # Whole sign-off on the final layout, then the project's own checks. The own
 # checks run even where the command fails, and make fails if either did.
 OWN_CHECKS := prove-inputs-gate scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
-	check-utilization check-tm2 report-ir report-clocks
+	check-utilization check-tm2 report-ir report-antenna report-clocks
 
 .PHONY: signoff own-checks
 signoff: $(FLOW_BUILD)/9_final.gds

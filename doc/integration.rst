@@ -514,9 +514,10 @@ SPEF views in an OpenROAD session of its own.
      - outline, signal pins, supply pins on TopMetal1, obstructions on Metal1 to TopMetal1
      - ``wrasse_pmv.lef``
    * - Liberty
-     - timing model of the block, written by OpenSTA with the 5% derates in its tables, one table for each arc
-     - ``wrasse_pmv_MODE_CORNER.lib`` for ``func`` (both rails on) and ``func_off`` (``VDD_SW`` off), each at ``slow``,
-       ``typical`` and ``fast``
+     - timing models of the block, written by OpenSTA with the 5% derates in their tables, a late and an early model for each
+       mode and corner
+     - ``wrasse_pmv_MODE_CORNER.lib`` and ``wrasse_pmv_MODE_CORNER_early.lib`` for ``func`` (both rails on) and ``func_off``
+       (``VDD_SW`` off), each at ``slow``, ``typical`` and ``fast``
    * - netlist
      - final Verilog netlist with scan chains, clamps and input gates, without fill cells
      - ``wrasse_pmv.v`` without supply pins, for simulation with the kit's models, and ``wrasse_pmv.pg.v`` with ``VDD_AON``,
@@ -532,13 +533,32 @@ SPEF views in an OpenROAD session of its own.
      - supplies, power domains, power states and isolation
      - ``wrasse_pmv.upf``
 
-``make check-views`` reads every view back and compares it with the final database. Each Liberty model is placed alone in an
-empty top and timed against flat timing of the block with the same SPEF and the same mode's constraints, and every setup, hold
-and late clock-to-output arc must agree within 0.010 ns. Two limits apply. The models carry the late clock-to-output arc only,
-so their early arrival at the outputs is later than flat timing, and a hold check at the chip against an output of the block is
-optimistic. In release run 4 the difference at the slow corner is up to 1.66 ns in ``func`` (worst on ``scan_out[7]``) and up
-to 0.47 ns in ``func_off`` (worst on ``vrd_data[54]``). ``rst_pix_n``, ``rst_ahb_n``, ``pwr_sw_ack`` and ``pwr_sw_req`` are
-bounded by ``set_max_delay`` and are not compared. Every signal pin names ``VDD_AON`` and ``VSS`` as its supplies.
+Each Liberty mode and corner comes as a pair. ``wrasse_pmv_MODE_CORNER.lib`` is the late model and
+``wrasse_pmv_MODE_CORNER_early.lib`` the early model, whose library name ends in ``_early``. Both have the same pins, setup and
+hold checks and clock arcs, and they differ only in their clock-to-output tables, which give the latest and the earliest
+arrival at each output. In OpenSTA you read the late model with ``read_liberty -max`` and the early model with
+``read_liberty -min``; in other tools you give the early model as the min library of the same corner. If you read the late
+model alone, your hold checks against the block's outputs are optimistic, by up to 1.8 ns at the slow corner on
+``scan_out[7]``.
+
+Every arc starts at the block's pin. The models hold no driver, so your timer adds the delay of the chip's own clock tree and
+drivers into each pin, the clock pins included. An input pin's capacitance is the block's own load and does not include the
+20 fF that the block's constraints assume for the chip's wiring. The arcs already hold the block's 5% derates, so time the block
+instance without a derate of its own. Each arc is set from flat timing of the block with an ``sg13g2_buf_4`` at every input,
+less the delay that a timer gives that buffer into the pin capacitance. The share of the block's own wire behind a pin, which a
+lumped capacitance cannot show, therefore stays in the arcs. It is largest at ``clk_ahb``, whose pin reaches its first clock
+buffer over about 175 fF of wire (about 30 ps at the slow corner), and it is exact only for a driver like ``sg13g2_buf_4``. The
+clock-to-output tables are exact at a load of 20 fF and follow the slope of the block's output buffers around it.
+
+``make check-views`` reads every view back and compares it with the final database. Both models of a mode and corner are
+placed alone in an empty top whose ports are driven and loaded as the block's constraints do, and every setup, hold, late and
+early clock-to-output arc is compared with flat timing of the block with the same SPEF and constraints, within 0.010 ns. Since
+the arcs are set from flat timing, this comparison shows that the models carry every arc and that the drivers are counted once;
+it is not an independent model of the block. ``rst_pix_n``, ``rst_ahb_n``, ``pwr_sw_ack`` and ``pwr_sw_req`` are bounded by
+``set_max_delay`` and are not compared. Every signal pin names ``VDD_AON`` and ``VSS`` as its supplies.
+
+Every input pin has an antenna diode (``sg13g2_antennanp``) beside it inside the block, so the chip's wires into the block's
+inputs need no diode of their own. The LEF carries no antenna areas.
 
 What the figures rest on
 ------------------------

@@ -30,7 +30,7 @@ define expect_failure
 	@echo "$(1) failed on $(2), as it must"
 endef
 
-.PHONY: check-tm2 check-utilization check-regions-final report-ir test-layout-checks
+.PHONY: check-tm2 check-utilization check-regions-final report-ir report-antenna test-layout-checks
 
 check-tm2:
 	$(LAYOUT_KLAYOUT) scripts/check_tm2_spacing.py -rd gds=$(FINAL_GDS)
@@ -45,6 +45,22 @@ report-ir:
 	@mkdir -p $(LAYOUT_BUILD)/ir
 	REPORT_DB=$(FINAL_DB) REPORT_DIR=$(LAYOUT_BUILD)/ir REPORT_VCD=$(IR_VCD) REPORT_VCD_SCOPE=$(IR_VCD_SCOPE) \
 		REPORT_SPEF=$(IR_SPEF) $(LAYOUT_OPENROAD) scripts/report_ir.tcl 2>&1 | tee $(LAYOUT_BUILD)/ir/report_ir.log
+
+# Run the kit's antenna deck on the GDS with a diode counted only where it
+# joins the net below the layer in question, as a report. The kit's own deck
+# also counts a driver that only a higher metal joins.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+report-antenna:
+	@test -f $(FINAL_GDS) || { echo "$@: $(FINAL_GDS) is missing"; exit 1; }
+	@mkdir -p $(LAYOUT_BUILD)/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(LAYOUT_BUILD)/antenna/strict.drc
+	@grep -q 'area(d) > 0.16 ? 0 : area' $(LAYOUT_BUILD)/antenna/strict.drc || \
+		{ echo "$@: the kit's antenna deck no longer matches the edits"; exit 1; }
+	rm -f $(LAYOUT_BUILD)/antenna/antenna.lyrdb
+	klayout -b -r $(LAYOUT_BUILD)/antenna/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=wrasse_pmv \
+		-rd report=$(LAYOUT_BUILD)/antenna/antenna.lyrdb 2>&1 | tee $(LAYOUT_BUILD)/antenna/strict.log
+	$(PYTHON_EXE) scripts/report_antenna.py $(LAYOUT_BUILD)/antenna/antenna.lyrdb | tee $(LAYOUT_BUILD)/antenna/summary.txt
 
 # Each check must fail on its bad input, and the TM2.bR check must also pass
 # the pairs just inside the rule
