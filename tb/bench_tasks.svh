@@ -438,7 +438,8 @@ task automatic finish_run();
   if (failures == 0) begin
     $display("BENCH PASS");
     $finish;
+  end else begin
+    $display("BENCH FAIL %0d failures", failures);
+    $fatal(1, "bench failed");
   end
-  $display("BENCH FAIL %0d failures", failures);
-  $fatal(1, "bench failed");
 endtask
