@@ -26,11 +26,6 @@ foreach {corner scale} $::flow(corner_capacitance) {
   write_spef $::build/$::env(ECO_OUTPUT)_$corner.spef
   set previous_scale $scale
 }
-# Estimate every net from the placement first, and read the extraction over
-# it. A net that the repairs below make then has a wire from its placement;
-# with the extraction alone it had none, and in release run 4 the first round
-# split broadcast nets on zero-wire timing and left -0.798 ns.
-estimate_parasitics -placement
 foreach {corner scale} $::flow(corner_capacitance) {
   read_spef -corner $corner $::build/$::env(ECO_OUTPUT)_$corner.spef
 }
@@ -240,6 +235,16 @@ repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
+}
+
+# Estimate every net from the placement, and read the extraction over it,
+# right before the repairs. A net that the repairs make then has a wire from
+# its placement; with the extraction alone it had none, and in release run 4
+# the first round split broadcast nets on zero-wire timing and left -0.798 ns.
+# The estimate must follow the edits above, or the repair stops on EST-0104.
+estimate_parasitics -placement
+foreach {corner scale} $::flow(corner_capacitance) {
+  read_spef -corner $corner $::build/$::env(ECO_OUTPUT)_$corner.spef
 }
 
 # Repair on the extracted routes
