@@ -59,7 +59,7 @@ place: $(FLOW_BUILD)/5_2_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
-eco: $(FLOW_BUILD)/8_3_eco.odb
+eco: $(FLOW_BUILD)/8_2_eco.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -135,11 +135,11 @@ $(STAMPS)/detail_route.sha: $(STAMPS)/global_route.sha FORCE
 $(FLOW_BUILD)/8_detail_route.odb: $(STAMPS)/detail_route.sha $(FLOW_BUILD)/7_global_route.odb
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna ECO on the extracted routes, in three rounds. Each keeps
-# the routed wires that it does not change, so each round repairs what the
-# round before left on its new routes. In run 3f two rounds left -0.083 ns and
-# one antenna net, and a third round run by hand left -0.05 ns and none
-# (runs/third_pass.rst).
+# Timing and antenna ECO on the extracted routes, in two rounds. Each keeps
+# the routed wires that it does not change, so the second round repairs what
+# the first left on its new routes. Run 4 needed a third round, since its
+# first round timed new nets without wire; run 5's third round found nothing
+# to repair and stopped on RSZ-0074 (runs/fifth_pass.rst).
 $(STAMPS)/eco.sha: $(STAMPS)/detail_route.sha FORCE
 	$(call input_stamp,$< flow/eco.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
@@ -152,17 +152,11 @@ $(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
 $(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
 
-$(STAMPS)/eco3.sha: $(STAMPS)/eco2.sha FORCE
-	$(call input_stamp,$<)
-
-$(FLOW_BUILD)/8_3_eco.odb: $(STAMPS)/eco3.sha $(FLOW_BUILD)/8_2_eco.odb
-	$(call openroad_stage,eco,ECO_INPUT=8_2_eco ECO_OUTPUT=8_3_eco,eco3)
-
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco3.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_3_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
 	$(call openroad_stage,final)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 read_settings route
 
-# Take the third ECO round's routed database, or another routed stage that
+# Take the second ECO round's routed database, or another routed stage that
 # FINAL_INPUT names, such as 8_detail_route
 set ::clock_tree_built 1
-set input 8_3_eco
+set input 8_2_eco
 if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) != ""} {
   set input $::env(FINAL_INPUT)
 }
