@@ -5,58 +5,61 @@ clock, finds the part's rotation and position by scoring an edge template with 3
 from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles after the window's last beat. It is built flat in
 IHP SG13G2 at 125 MHz with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
-The block is signed off: `make release` at commit f740f8e gave `SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off`
+The block is signed off: `make release` at commit 78cdad0 gave `SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off`
 and `shift` at the slow, typical and fast corners, every own check and the view check passed, and the release bars that
-followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 4, `runs/fourth_pass.rst`). The run
+followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 5, `runs/fifth_pass.rst`). The run
 was made in a clean clone whose flow stages had been built there from the same stage inputs, every stage at 8 threads. Release
-1.0 is that commit's database and views.
+1.1 is that commit's database and views. It replaces release 1.0 (f740f8e, release run 4), whose Liberty models counted the
+clock ports' drivers into their arcs and had no early clock-to-output arc, and whose GDS held one gate above the stricter
+antenna deck's ratio of 220.
 
-![routed layout, release run 4](runs/images/fourth_pass.png)
+![routed layout, release run 5](runs/images/fifth_pass.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
 of the plan.
 
 ## Targets and results
 
-Every figure is from release run 4 at f740f8e (sign-off figures in `runs/signoff.csv`), unless it names another run.
+Every figure is from release run 5 at 78cdad0 (sign-off figures in `runs/signoff.csv`), unless it names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 4, f740f8e | closed |
-| search cycles | 5,760 | 5,760 | 4, f740f8e | closed |
-| window period, back to back | at most 18,688 cycles | 18,688 | 4, f740f8e | closed |
-| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 4, f740f8e | closed |
-| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 4, f740f8e | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 4, f740f8e | closed |
-| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 4, f740f8e | closed |
-| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 4, f740f8e | closed |
-| utilization, cells and macros over the core | 52% | 51.43% | 4, f740f8e | closed |
-| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 4, f740f8e | closed |
-| setup, every mode, slow corner | 0 ns | +0.152 ns func, +0.228 ns func_off, +3.402 ns shift | 4, f740f8e | closed |
-| hold, every mode and corner | 0 ns | +0.052 ns worst (fast), SRAM inputs included | 4, f740f8e | closed |
-| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 4, f740f8e | closed |
-| routing (router's check) | clean | 0 violations, TopMetal1 included | 4, f740f8e | closed |
-| DRC (kit deck with extra rules) | 0 | 0 | 4, f740f8e | closed |
-| LVS | clean | clean, SRAMs as black boxes | 4, f740f8e | closed |
-| antenna | 0 nets | 0 | 4, f740f8e | closed |
-| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 4, f740f8e | closed |
-| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 4, f740f8e | closed |
-| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 4, f740f8e | closed |
-| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.033 to 0.278 ns | 4, f740f8e | closed |
-| hand-off views (own check) | every view read back, Liberty within 0.010 ns of flat timing | `check-views` passes | 4, f740f8e | closed |
-| power, workload, typical corner | (report) | 116.9 mW | 4, f740f8e | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 4, f740f8e | closed |
+| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 5, 78cdad0 | closed |
+| search cycles | 5,760 | 5,760 | 5, 78cdad0 | closed |
+| window period, back to back | at most 18,688 cycles | 18,688 | 5, 78cdad0 | closed |
+| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 5, 78cdad0 | closed |
+| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 5, 78cdad0 | closed |
+| coverage | 90% of lines and branches | 100% and 100% | 5, 78cdad0 | closed |
+| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 5, 78cdad0 | closed |
+| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 5, 78cdad0 | closed |
+| utilization, cells and macros over the core | 52% | 51.63% | 5, 78cdad0 | closed |
+| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 5, 78cdad0 | closed |
+| setup, every mode, slow corner | 0 ns | +0.153 ns func, +0.153 ns func_off, +3.391 ns shift | 5, 78cdad0 | closed |
+| hold, every mode and corner | 0 ns | +0.050 ns worst (shift and func, fast), SRAM inputs included | 5, 78cdad0 | closed |
+| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 5, 78cdad0 | closed |
+| routing (router's check) | clean | 0 violations, TopMetal1 included | 5, 78cdad0 | closed |
+| DRC (kit deck with extra rules) | 0 | 0 | 5, 78cdad0 | closed |
+| LVS | clean | clean, SRAMs as black boxes | 5, 78cdad0 | closed |
+| antenna | 0 nets | 0 | 5, 78cdad0 | closed |
+| antenna, stricter deck on the GDS (own report) | a ratio up to 220 may stand | 1 gate flagged, at 200.5; none above 220 (run 4: 255.1) | 5, 78cdad0 | closed |
+| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 5, 78cdad0 | closed |
+| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 5, 78cdad0 | closed |
+| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 5, 78cdad0 | closed |
+| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.095 to 0.374 ns (typical 0.049 to 0.238, fast 0.024 to 0.185) | 5, 78cdad0 | closed |
+| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 5, 78cdad0 | closed |
+| power, workload, typical corner | (report) | 116.9 mW | 5, 78cdad0 | reported |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 5, 78cdad0 | closed |
 
 Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
-| clk_pix, always-on | 1,775 | 3.522 / 3.567 / 3.611 | 0.090 | 0.069 | 0.054 | 0.071 |
-| clk_pix, switched | 3,517 | 3.381 / 3.492 / 3.571 | 0.191 | 0.138 | 0.108 | 0.051 |
-| clk_pix, SRAMs | 15 | 3.213 / 3.357 / 3.459 | 0.246 | 0.242 | 0.221 | 0.079 |
-| clk_pix, port registers | 110 | 3.468 / 3.555 / 3.610 | 0.142 | 0.143 | 0.174 | 0.059 |
-| clk_ahb, always-on | 390 | 1.320 / 1.383 / 1.432 | 0.112 | 0.077 | 0.059 | 0.061 |
-| clk_ahb, port registers | 86 | 1.320 / 1.350 / 1.423 | 0.103 | 0.069 | 0.052 | 0.061 |
+| clk_pix, always-on | 1,775 | 3.527 / 3.576 / 3.626 | 0.100 | 0.072 | 0.054 | 0.069 |
+| clk_pix, switched | 3,517 | 3.405 / 3.533 / 3.635 | 0.231 | 0.164 | 0.127 | 0.052 |
+| clk_pix, SRAMs | 15 | 3.159 / 3.329 / 3.437 | 0.279 | 0.190 | 0.161 | 0.070 |
+| clk_pix, port registers | 110 | 3.501 / 3.564 / 3.612 | 0.111 | 0.116 | 0.151 | 0.060 |
+| clk_ahb, always-on | 390 | 1.321 / 1.381 / 1.433 | 0.112 | 0.078 | 0.058 | 0.062 |
+| clk_ahb, port registers | 86 | 1.321 / 1.351 / 1.423 | 0.102 | 0.070 | 0.050 | 0.061 |
 
 RTL freeze: the RTL is frozen at commit 321f3b9. A later RTL change needs a reason from a report, a review or a failing test.
 Since the freeze: 08a0a5e moves the in-window lane compares from the address stage to the shifter, for the first full pass's
@@ -79,8 +82,8 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make ci            # the test command that CI runs
     make final gds     # synthesis to the routed database, the ECO, netlist and GDS in build/flow
     make signoff       # the whole sign-off on the final layout, then the own checks below
-    make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR and clock reports
-    make views         # GDS, LEF, Liberty (func and func_off, three corners), netlists, SPEF, SDC and UPF
+    make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
+    make views         # GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
     make release       # recorded sign-off and own checks, views, view check, then signoff --release
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
@@ -88,9 +91,10 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 placement with the floorplan and region checks, and `signoff run --early` on the placed database. Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
 changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
-(`flow/eco.tcl`, `make eco`) is part of the chain and runs three rounds: on the extracted routes each round leads any SRAM clock
+(`flow/eco.tcl`, `make eco`) is part of the chain and runs two rounds: on the extracted routes each round leads any SRAM clock
 that arrives less than 0.15 ns before the switched registers, balances each SRAM clock between its input and output slack, puts
-diodes on the nets near the antenna rule and repairs slew, setup and hold. It keeps every routed wire that it
+diodes on the nets near the antenna rule and repairs slew, setup and hold, with a placement estimate under the extraction so
+that the nets it makes are timed with a wire. It keeps every routed wire that it
 does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
 misreads (`runs/third_pass.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
@@ -99,37 +103,38 @@ reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/s
 Own checks that `make signoff` runs after the command: `scan-shift` (every chain of the final netlist shifted through,
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
 rail cut of review finding R3), `check-regions-final` (R9), `check-utilization` (52%), `check-tm2` (TM2.bR on the GDS),
-`report-ir` (drop per rail with its taps, a report, since sign-off judges the drop) and `report-clocks` (insertion and skew per
-clock and group at each corner, failing on an SRAM clock lead outside 0 to 0.45 ns at the slow corner). `make views check-views`
-builds the hand-off views and reads each back against the final database (`test-check-views` shows it failing on a moved LEF pin
-and a changed Liberty arc).
+`report-ir` (drop per rail with its taps, a report, since sign-off judges the drop), `report-antenna` (the kit's antenna deck
+with a diode counted only where it joins below the layer, on the GDS, a report against the ratio of 220 that may stand) and
+`report-clocks` (insertion and skew per clock and group at each corner, failing on an SRAM clock lead outside 0 to 0.45 ns at
+the slow corner). `make views check-views` builds the hand-off views and reads each back against the final database
+(`test-check-views` shows it failing on a moved LEF pin, a changed Liberty arc, a changed early clock-to-output arc and a missing
+early model).
 
 ## Closed and open
 
 Closed: every target above. The specification and interface, the reference model and its cases, the RTL (frozen at 321f3b9,
 four timing changes since), the bench with full coverage, the constraints by mode with one proved false path, the UPF, the flow
-to a routed database and GDS with scan, clock trees, SRAM clock buffers and lead, antenna repair and a three-round routed ECO
+to a routed database and GDS with scan, clock trees, SRAM clock buffers and lead, input and antenna diodes and a two-round routed ECO
 that keeps its routes, the own checks with their bad inputs, the hand-off views with their check, and the integration notes.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
-- The routed ECO times the nets that its repairs make without any wire, since it reads the extraction alone. In run 4 its first
-  round split broadcast nets that its diodes had pushed over the fanout limit and left -0.798 ns, which the second round
-  repaired (`runs/fourth_pass.rst`). Reading a placement estimate ahead of the extraction gives new nets their wires and is the
-  next change to the ECO.
-- The SRAM clock lead step estimates its gain without the new wire: run 4's moves read 0.21 to 0.39 ns before routing and 0.03
-  to 0.29 ns after. Every SRAM is inside the band at the slow corner; at the fast corner four read up to 0.052 ns after the
-  registers' mean.
+- Global route ended at -0.029 ns on the fitted estimate in run 5, short of the bar of 0 for detailed routing, on the
+  `pixel_weight` broadcast from the shifter to the lanes; the flow's repair leaves out the last-gasp moves, which reached
+  +0.006 ns on the saved database. The ECO closed it (`runs/fifth_pass.rst`).
+- The ECO's third round stopped on RSZ-0074 in run 5 (a global route that misses one pin of a net), after finding nothing to
+  repair, so the chain ends after two rounds. Another database could meet the stop in round 2.
+- The SRAM clock lead step estimates its gain without the new wire: run 5's moves read up to 0.437 ns before routing. The band
+  applies at the slow corner; see the clock table for the routed leads.
 - The die follows the synthesis area at 52% utilization, so the reduction change of a185871 grew it by 0.5% to 4,279,919 um2,
   within the locked 4,300,000 um2.
-- The stricter antenna deck of the kit notes, run on the GDS as a report, flags one input gate inside window bank 3's SRAM at
-  a ratio of 255.1 (cumulative to Metal4), above the 220 that the notes allow; three more gates read 200.8 to 202.3. Sign-off's
-  antenna check and the kit's deck pass. A diode beside that SRAM pin is the fix for the next layout change.
 - Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
   enable (`runs/first_full_pass.rst`).
-- The hand-off Liberty models carry the late clock-to-output arc only, so the early arrival at the outputs is later than flat
-  timing; the integration notes give the figure.
-- The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its supply commands, so the flow builds the domains from
-  its own regions.
+- The `clk_ahb` pin reaches its first clock buffer over about 0.9 mm of wire (about 171 fF in run 5). The Liberty arcs keep that
+  wire's share, which a lumped pin capacitance cannot show, so they are exact for a driver like `sg13g2_buf_4` only. The arcs
+  are set from flat timing, so `check-views` shows that every arc is present and each driver counted once, and is not an
+  independent model.
+- The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`, tried again in run 5), so
+  the flow builds the domains from its own regions.
 - `make -j views check-views` races, since `check-views` reads the views without building them; run them one after the other
   (`make release` does).
 
