@@ -4,8 +4,9 @@ Fifth pass
 The fifth pass (run 5) puts a diode beside every SRAM input that logic drives and beside every input port, for the gate that the
 stricter antenna deck found at 255.1 in release run 4, and gives the routed ECO a placement estimate under the extraction, so
 that the nets that its repairs make are timed with a wire. It ran from one clone, every stage at 8 threads. Synthesis to the
-clock trees are run 4's stages, whose input stamps did not change. Global route, detailed route, the ECO, the final stage and the
-GDS ran at a14a0ce to 78cdad0, and ``make release`` at 78cdad0 (below).
+clock trees are run 4's stages, whose input stamps did not change. Global route and detailed route ran at 77ea16a, the ECO at
+47f6d70, the final stage and the GDS at 78cdad0, and ``make release`` at 78cdad0 (below). No commit between them changes an input
+of an earlier stage, so ``make`` at 78cdad0 finds every stage's stamp unchanged.
 
 .. image:: images/fifth_pass.png
 
