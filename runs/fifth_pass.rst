@@ -206,9 +206,14 @@ with the record (``signoff run signoff/wrasse_pmv.toml --release``). It compared
 
 The whole release run took 94 minutes (20:05 to 21:39 UTC): 47 minutes for the recorded sign-off, whose DRC was its longest
 check (2,845 s), 23 for the own checks (10 of them the stricter antenna deck), 8 for the views and their check, and 16 for the
-release bars. Not run in the release: the bad-input tests of the own checks (``make test-checks test-scan-shift
-test-four-state test-layout-checks test-check-views``), which ran on run 4's database at f740f8e and, for the view check with
-its two new cases, on run 4's database in a separate build before 355b2f3.
+release bars.
+
+The bad-input tests of the own checks are not part of ``make release``. They ran after it at 78cdad0 on the release database
+(``make -k test-check-views test-checks test-four-state test-layout-checks test-scan-shift test-prove-inputs-gate``, 4
+threads), and every check failed on its bad input as it must, the view check also on a changed early clock-to-output arc
+(``vrd_valid rise clock to output min differs by -0.5000 ns``) and on a missing early model. ``report-antenna`` is a report
+with no verdict on the ratios; its reader stops with a failure on a missing or unreadable report (seen on a missing file), and
+has no bad-input test in the tree.
 
 Sign-off figures of the release run, slow corner unless named:
 
