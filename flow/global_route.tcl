@@ -124,10 +124,14 @@ repair_antennas_in_regions -iterations 5 -ratio_margin $::flow(antenna_margin)
 
 # Repair setup and hold again on the final routes. Legalization, the changed
 # routes and the diodes move cells and wires after the repair above: in run 5
-# the repair ended at +0.006 ns and the final routes read -0.133 ns.
+# the repair ended at +0.006 ns and the final routes read -0.133 ns. This
+# repair keeps the last-gasp moves, which the first one leaves out for its
+# run time: without them run 5's second repair stopped at -0.029 ns, short of
+# the bar of 0 for detailed routing, and with them the saved database reached
+# +0.006 ns.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -skip_gate_cloning
+repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $::flow(hold_margin) -skip_gate_cloning
 join_new_cells_to_regions
 connect_supplies
