@@ -277,4 +277,4 @@ release:
 	exit $$status
 
 # The test command of the project
-ci: ci-function prove-inputs-gate ci-flow ci-early
+ci: ci-function prove-inputs-gate test-report-antenna ci-flow ci-early

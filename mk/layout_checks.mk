@@ -30,7 +30,7 @@ define expect_failure
 	@echo "$(1) failed on $(2), as it must"
 endef
 
-.PHONY: check-tm2 check-utilization check-regions-final report-ir report-antenna test-layout-checks
+.PHONY: check-tm2 check-utilization check-regions-final report-ir report-antenna test-layout-checks test-report-antenna
 
 check-tm2:
 	$(LAYOUT_KLAYOUT) scripts/check_tm2_spacing.py -rd gds=$(FINAL_GDS)
@@ -47,8 +47,9 @@ report-ir:
 		REPORT_SPEF=$(IR_SPEF) $(LAYOUT_OPENROAD) scripts/report_ir.tcl 2>&1 | tee $(LAYOUT_BUILD)/ir/report_ir.log
 
 # Run the kit's antenna deck on the GDS with a diode counted only where it
-# joins the net below the layer in question, as a report. The kit's own deck
-# also counts a driver that only a higher metal joins.
+# joins the net below the layer in question. The kit's own deck also counts a
+# driver that only a higher metal joins. The report lists every flagged gate
+# and fails on one above the ratio of 220 that may stand.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 report-antenna:
 	@test -f $(FINAL_GDS) || { echo "$@: $(FINAL_GDS) is missing"; exit 1; }
@@ -62,9 +63,29 @@ report-antenna:
 		-rd report=$(LAYOUT_BUILD)/antenna/antenna.lyrdb 2>&1 | tee $(LAYOUT_BUILD)/antenna/strict.log
 	$(PYTHON_EXE) scripts/report_antenna.py $(LAYOUT_BUILD)/antenna/antenna.lyrdb | tee $(LAYOUT_BUILD)/antenna/summary.txt
 
+# The antenna report must fail on a gate above 220 and on a report that it
+# cannot read, and pass a gate within 220. It needs no database.
+test-report-antenna:
+	@mkdir -p $(LAYOUT_CASES)
+	python3 tests/cases/antenna_reports.py $(LAYOUT_CASES)
+	$(call expect_failure,report_antenna,antenna_over,\
+		python3 scripts/report_antenna.py $(LAYOUT_CASES)/antenna_over.lyrdb,\
+		1 gates above 220)
+	$(call expect_failure,report_antenna,antenna_missing,\
+		python3 scripts/report_antenna.py $(LAYOUT_CASES)/antenna_missing.lyrdb,\
+		cannot read)
+	$(call expect_failure,report_antenna,antenna_no_items,\
+		python3 scripts/report_antenna.py $(LAYOUT_CASES)/antenna_no_items.lyrdb,\
+		has no item list)
+	$(call expect_failure,report_antenna,antenna_no_ratio,\
+		python3 scripts/report_antenna.py $(LAYOUT_CASES)/antenna_no_ratio.lyrdb,\
+		without ratios)
+	python3 scripts/report_antenna.py $(LAYOUT_CASES)/antenna_within.lyrdb
+	@echo "report_antenna passed the gate within 220, as it must"
+
 # Each check must fail on its bad input, and the TM2.bR check must also pass
 # the pairs just inside the rule
-test-layout-checks:
+test-layout-checks: test-report-antenna
 	@mkdir -p $(LAYOUT_CASES)
 	$(LAYOUT_KLAYOUT) tests/cases/tm2_lines.py -rd folder=$(LAYOUT_CASES)
 	$(call expect_failure,check_tm2_spacing,tm2_too_close,\

@@ -1,4 +1,4 @@
-"""Antenna report of the stricter deck"""
+"""Antenna report of the stricter deck, failing on a gate above the ratio that may stand"""
 
 import re
 import sys
@@ -57,3 +57,6 @@ for gate in gates:
     print(f"report_antenna: gate at {location}: {gate['ratio']:.1f} ({gate['name']}, worst in {gate['category']}, "
           f"{gate['items']} items), {mark} {ALLOWED_RATIO:.0f}")
 print(f"report_antenna: {len(gates)} gates flagged in {len(flagged)} items, {over} above {ALLOWED_RATIO:.0f}")
+if over:
+    sys.exit(f"report_antenna: FAIL, {over} gates above {ALLOWED_RATIO:.0f}")
+print("report_antenna: PASS")

@@ -88,7 +88,8 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
 `make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the flow through global
-placement with the floorplan and region checks, and `signoff run --early` on the placed database. Make `build/` a link to a
+placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early` on the placed
+database. Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
 changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
 (`flow/eco.tcl`, `make eco`) is part of the chain and runs two rounds: on the extracted routes each round leads any SRAM clock
@@ -104,7 +105,8 @@ Own checks that `make signoff` runs after the command: `scan-shift` (every chain
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
 rail cut of review finding R3), `check-regions-final` (R9), `check-utilization` (52%), `check-tm2` (TM2.bR on the GDS),
 `report-ir` (drop per rail with its taps, a report, since sign-off judges the drop), `report-antenna` (the kit's antenna deck
-with a diode counted only where it joins below the layer, on the GDS, a report against the ratio of 220 that may stand) and
+with a diode counted only where it joins below the layer, on the GDS: it lists every flagged gate and fails on one above
+the ratio of 220 that may stand; `test-report-antenna` shows it failing on a gate at 255.1 and on unreadable reports) and
 `report-clocks` (insertion and skew per clock and group at each corner, failing on an SRAM clock lead outside 0 to 0.45 ns at
 the slow corner). `make views check-views` builds the hand-off views and reads each back against the final database
 (`test-check-views` shows it failing on a moved LEF pin, a changed Liberty arc, a changed early clock-to-output arc and a missing
