@@ -314,5 +314,47 @@ report_worst_slack -min
 # Route the nets that the ECO changed and those whose kept wire the router
 # would misread, with every other routed wire put back as it was
 route_changed_nets {}
+
+# Repair the antennas of the routes just made. The diodes above are judged on
+# the routes from before the repairs, so a net that the repairs make is routed
+# here unjudged: in run 6 a fanout buffer of round 2 got a Metal4 route at a
+# ratio of 200.37. The repair works on the detailed routes, takes up only the
+# wires of the nets that get a diode, and the router then routes those again.
+for {set pass 1} {$pass <= $::flow(eco_antenna_passes)} {incr pass} {
+  set violations [check_antennas]
+  if {$violations == 0} {
+    break
+  }
+  puts "ECO: $violations antenna nets on the new routes, repair pass $pass"
+  remove_fillers
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
+  # The repair legalizes the diodes alone; a cell that moved anyway loses the
+  # wires of its nets, so that the router joins its pins again
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] != [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  puts "ECO: $moved cells moved by the antenna repair"
+  filler_placement $::flow(fill_cells)
+  join_new_cells_to_regions
+  connect_supplies
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS)/$::env(ECO_OUTPUT)_antenna_drc.rpt -or_seed 1 \
+    -droute_end_iter $::flow(route_iterations) -drc_report_iter_step 10 -verbose 1
+  puts "ECO: detailed route after the antenna repair took [expr {[clock seconds] - $start}] s"
+}
 check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT).rpt
 save_stage $::env(ECO_OUTPUT)

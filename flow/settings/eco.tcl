@@ -11,6 +11,9 @@ set ::flow(eco_slew_margin) 0
 # Antenna margin on the routed nets before the ECO: at 30%, 19 nets broke the
 # rule on the new routes of the second pass
 set ::flow(eco_antenna_margin) 60
+# Passes of antenna repair and routing on each round's new routes, each pass
+# routing the nets that got a diode
+set ::flow(eco_antenna_passes) 3
 # Smallest change of an SRAM clock that the ECO makes to balance its slacks,
 # and the setup slack that it leaves at the registers that the SRAM feeds
 set ::flow(sram_skew_step) 0.05
