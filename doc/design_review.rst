@@ -8,7 +8,7 @@ of the bank stage and the earlier stop of the switched clock, two changes made a
 R3. T6 comes from the review of the reduction's registered leaf selects, made for the third pass's setup miss.
 
 Tests are named as testbench runs (bench, selected with ``+test=NAME``), cases of the reference model (model), flow scripts, and
-records in ``runs/``. The bench runs are the twelve of ``design.json``. Results on the routed design are in ``runs/fifth_pass.rst`` (release run 5).
+records in ``runs/``. The bench runs are the twelve of ``design.json``. Results on the routed design are in ``runs/sixth_pass.rst`` (release run 6).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        0.85 ns at the slow corner (without a lead) must come from delay cells.
      - low
      - Hold repair at both corners in the flow, with the planned SRAM clock lead taking 0.3 ns off the hold.
-     - sign-off of run 3f and of release runs 4 and 5: hold met in every mode and corner, SRAM inputs included (+0.050 ns worst
-       in run 5, ``runs/fifth_pass.rst``)
+     - sign-off of run 3f and of release runs 4, 5 and 6: hold met in every mode and corner, SRAM inputs included (+0.050 ns
+       worst in run 6, ``runs/sixth_pass.rst``)
    * - T3
      - The lane's score (6-bit add, two compares, a shift) and its 12-bit accumulate now share a cycle, after the broadcast of
        the point's distance and weight to 30 lanes. Logic alone is 5.06 ns at the slow corner.
@@ -177,15 +177,15 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The distance add moves into the shifter's second stage, where each lane's pixel is selected, and the lane pixel register
        holds the distance code, without a register more (d55bbe9).
      - bench, coverage and mutants at d55bbe9; sign-off of run 3f: no lane path among the setup misses; sign-off of release
-       run 5: setup met, +0.153 ns
+       run 6: setup met, +0.163 ns
    * - T4
      - The rail-cut simulation checks every input of ``u_sw`` at 40.0 ns after the acknowledge falls, and the input gates close
        at the fifth edge, 39.5 ns plus the controller's output delay, so the check passes by about 0.4 ns.
      - low
      - None: the bound is the specification's, and the board holds ``VDD_SW`` for 100 ns. The margin is listed as a weakness of
        the test.
-     - ``make powered-off`` (rail cut) on the final netlists of run 3f and of release runs 4 and 5: passes, the input gates
-       closed 39.6 ns after the fall
+     - ``make powered-off`` (rail cut) on the final netlists of run 3f and of release runs 4, 5 and 6: passes, the input
+       gates closed 39.6 ns after the fall
    * - T5
      - The board-fault table gave ``POWER_FAULT`` at the sixth edge after the fall, while the controller sets it with the closing
        of isolation at the third.
@@ -204,9 +204,9 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        million cycles at 24, 30 and 32 lanes), with no difference. One case differs that the block cannot reach: a ``pass_end`` in the
        cycle of ``check_start`` after a finished check would read the old neighbour maxima, and the first ``pass_end``
        comes 134 cycles after the start.
-     - bench, coverage and mutants at a185871 and in release runs 4 (f740f8e) and 5 (78cdad0), where the ``cases`` run puts the
-       best candidate at every lane and the mutant of a leaf select is killed; sign-off of release run 5: setup +0.153 ns at the
-       slow corner (``runs/fifth_pass.rst``)
+     - bench, coverage and mutants at a185871 and in release runs 4 (f740f8e), 5 (78cdad0) and 6 (a921593), where the
+       ``cases`` run puts the best candidate at every lane and the mutant of a leaf select is killed; sign-off of release run 6:
+       setup +0.163 ns at the slow corner (``runs/sixth_pass.rst``)
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the

@@ -7,8 +7,8 @@ has two supplies, ``VDD_AON`` for the always-on domain ``PD_AON`` and ``VDD_SW``
 protocols are in the Wrasse-PMV interface document, and the design behind them is in the Wrasse-PMV specification. These notes
 give what you need to place the block on the chip and the board.
 
-Figures marked "release run 5" are measured on the routed database of the fifth pass (see the run record "Fifth pass"), built
-at commit 78cdad0, and on the views and reports that ``make release`` writes from it.
+Figures marked "release run 6" are measured on the routed database of the sixth pass (see the run record "Sixth pass"), built
+at commit a921593, and on the views and reports that ``make release`` writes from it.
 
 Outline and orientation
 -----------------------
@@ -18,7 +18,7 @@ Outline and orientation
    :widths: 30 40 30
 
    * - Item
-     - Value (release run 5)
+     - Value (release run 6)
      - Source
    * - outline
      - 2,925.72 x 1,462.86 um, origin at the south-west corner
@@ -43,7 +43,7 @@ Pins
 ----
 
 Every signal pin is 0.20 um wide and 0.72 um deep, on the outline edge. The positions are pin centres in um from the
-south-west corner, from the LEF view of release run 5. Within a group the bits are not in index order, so take each bit's place
+south-west corner, from the LEF view of release run 6. Within a group the bits are not in index order, so take each bit's place
 from the LEF.
 
 .. list-table::
@@ -124,8 +124,8 @@ and y 1,457.86 to 1,462.86 um on the north edge.
    * - Net
      - Domain
      - Tap fractions
-     - Tap spans, release run 5 (um)
-     - Search-phase power, release run 5 (estimate)
+     - Tap spans, release run 6 (um)
+     - Search-phase power, release run 6 (estimate)
    * - ``VSS``
      - both
      - 1/8, 7/8
@@ -143,7 +143,7 @@ and y 1,457.86 to 1,462.86 um on the north edge.
      - 92.7 mW, 77 mA (85 mA planned)
 
 Both rails are at the same nominal 1.20 V. Neighbouring taps of different nets are 365.7 um apart from centre to centre. The
-search-phase power is the sign-off power analysis of release run 5 over the search phase of the sustained workload, at the
+search-phase power is the sign-off power analysis of release run 6 over the search phase of the sustained workload, at the
 typical corner. It rests on the kit's typical SRAM models and on activity from a simulation without cell delays, which leaves
 out glitch power, so treat it as an estimate. The always-on rail draws about two and a half times the plan's figure, so size
 the chip's ``VDD_AON`` feed from the measured value.
@@ -154,7 +154,7 @@ than 50 um. This holds for the chip's straps and rings over and around the block
 it draws no TopMetal2.
 
 The block's static drop limit is 2% per rail at 1.25 times search-phase power, which is 1.6% (19.2 mV at 1.20 V) at search-phase
-power, measured from its TopMetal1 pins with ideal supplies at the taps. Release run 5 measured 4.5 mV (0.38%) on ``VDD_AON``,
+power, measured from its TopMetal1 pins with ideal supplies at the taps. Release run 6 measured 4.5 mV (0.38%) on ``VDD_AON``,
 5.3 mV (0.44%) on ``VDD_SW`` and 8.9 mV (0.74%) on ``VSS``. The drop of the chip's own grid up to the taps adds to the block's,
 so budget the chip's share separately.
 
@@ -166,7 +166,7 @@ the block only on TopMetal2. TopMetal2 is free over the entire block, and the GD
 chip's grid and signals may cross it there. Drop TopVia2 over the block only on the tap shapes, because TopMetal1 trunks and mesh
 lines of all three nets lie under the rest of the block and the LEF shows them only as an obstruction.
 
-The block needs no halo for its own rules. In the GDS of release run 5 every device, well and Metal1 shape lies at least 19.9 um
+The block needs no halo for its own rules. In the GDS of release run 6 every device, well and Metal1 shape lies at least 19.9 um
 inside the outline, and the margin holds only wires on Metal2 to TopMetal1, most of them the pin connections and the TopMetal1
 trunks. Chip cells may therefore be placed up to the outline. The west, east and north pin groups are dense (0.84 and 0.96 um
 apart), so leave routing room in front of them, for example with a placement blockage of the chip's own choosing along each
@@ -290,12 +290,12 @@ Clocks
 ``clk_pix`` enters at the centre of the north edge and drives the always-on tree along the strip and, through the switched clock
 gate, the switched tree. ``clk_ahb`` enters among the AHB-Lite pins and clocks only always-on registers.
 
-The table gives the insertion delay from each clock pin to the clock pins of the block's registers, in release run 5 with its
+The table gives the insertion delay from each clock pin to the clock pins of the block's registers, in release run 6 with its
 extracted parasitics in ``func``. Each arrival is taken midway between the early and the late arrival, so the 5% derate of the
 slow corner cancels. Each cell gives the minimum, mean and maximum arrival, then the skew (maximum less minimum), in ns. Port
 registers are those that capture an input or launch an output of the block's port budgets.
 
-.. list-table:: Clock insertion delay and skew, release run 5 (ns)
+.. list-table:: Clock insertion delay and skew, release run 6 (ns)
    :header-rows: 1
    :widths: 12 22 8 20 19 19
 
@@ -308,9 +308,9 @@ registers are those that capture an input or launch an output of the block's por
    * - ``clk_pix``
      - port registers
      - 110
-     - 3.501 / 3.564 / 3.612, 0.111
-     - 2.195 / 2.271 / 2.311, 0.116
-     - 1.461 / 1.575 / 1.612, 0.151
+     - 3.438 / 3.558 / 3.612, 0.174
+     - 2.159 / 2.268 / 2.311, 0.152
+     - 1.441 / 1.574 / 1.612, 0.171
    * - ``clk_pix``
      - always-on registers
      - 1,775
@@ -320,37 +320,37 @@ registers are those that capture an input or launch an output of the block's por
    * - ``clk_pix``
      - switched registers
      - 3,517
-     - 3.405 / 3.533 / 3.635, 0.231
-     - 2.134 / 2.217 / 2.298, 0.164
-     - 1.418 / 1.476 / 1.545, 0.127
+     - 3.344 / 3.475 / 3.580, 0.236
+     - 2.098 / 2.183 / 2.266, 0.167
+     - 1.399 / 1.458 / 1.525, 0.127
    * - ``clk_pix``
      - all registers
      - 5,292
-     - 3.405 / 3.547 / 3.635, 0.231
-     - 2.134 / 2.239 / 2.322, 0.187
-     - 1.418 / 1.514 / 1.621, 0.203
+     - 3.344 / 3.509 / 3.626, 0.283
+     - 2.098 / 2.216 / 2.322, 0.223
+     - 1.399 / 1.502 / 1.621, 0.222
    * - ``clk_pix``
      - SRAMs
      - 15
-     - 3.159 / 3.329 / 3.437, 0.279
-     - 1.979 / 2.096 / 2.168, 0.190
-     - 1.291 / 1.398 / 1.452, 0.161
+     - 3.123 / 3.271 / 3.371, 0.248
+     - 1.939 / 2.064 / 2.137, 0.198
+     - 1.268 / 1.383 / 1.441, 0.173
    * - ``clk_ahb``
      - port registers
      - 86
-     - 1.321 / 1.351 / 1.423, 0.102
-     - 0.828 / 0.849 / 0.897, 0.070
-     - 0.557 / 0.573 / 0.607, 0.050
+     - 1.319 / 1.350 / 1.423, 0.104
+     - 0.826 / 0.848 / 0.897, 0.071
+     - 0.556 / 0.573 / 0.607, 0.051
    * - ``clk_ahb``
      - all registers
      - 390
-     - 1.321 / 1.381 / 1.433, 0.112
-     - 0.828 / 0.872 / 0.906, 0.078
-     - 0.557 / 0.591 / 0.615, 0.058
+     - 1.319 / 1.381 / 1.433, 0.114
+     - 0.826 / 0.872 / 0.906, 0.080
+     - 0.556 / 0.591 / 0.615, 0.059
 
 The "all registers" row of ``clk_pix`` combines the always-on and switched rows, with the mean weighted by count. The SRAM clock
 pins are clocked early on purpose, to give their data outputs setup slack. At the slow corner each SRAM leads the mean arrival of
-the switched registers by 0.095 to 0.374 ns (mean 0.204 ns). The worst clock-pin slew is 0.070 ns on ``clk_pix`` and 0.062 ns on
+the switched registers by 0.104 to 0.352 ns (mean 0.204 ns). The worst clock-pin slew is 0.071 ns on ``clk_pix`` and 0.062 ns on
 ``clk_ahb`` at the slow corner.
 
 Timing at the ports
@@ -397,8 +397,8 @@ Timing at the ports
      - 0.0, 10.0 ns, ``shift`` only
 
 Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. Each budget counts from the clock's arrival at one
-reference register of the block, the one nearest the mean arrival of all of that clock's registers (3.547 ns for ``clk_pix``
-and 1.381 ns for ``clk_ahb`` at the slow corner in release run 5). The block's insertion delay is therefore for the chip to
+reference register of the block, the one nearest the mean arrival of all of that clock's registers (3.509 ns for ``clk_pix``
+and 1.381 ns for ``clk_ahb`` at the slow corner in release run 6). The block's insertion delay is therefore for the chip to
 balance, and the Liberty views include it in their arcs. Every output leaves a register. The AHB-Lite slave takes ``ahb_hsel``,
 ``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite`` and the decoded address region straight into its ``ahb_hreadyout`` and
 ``ahb_hresp`` registers, which leaves 10 - 4.5 - 0.30 - about 0.3 (flop setup) = about 4.9 ns for that decode inside the block.
@@ -440,7 +440,7 @@ Scan
 ----
 
 The block has eight scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts its data. Each chain
-lies within one power domain and one clock. The lengths are traced in the final netlist of release run 5 by ``make scan-shift``
+lies within one power domain and one clock. The lengths are traced in the final netlist of release run 6 by ``make scan-shift``
 (``build/scan_shift/trace.log``), whose shift simulation of that netlist passed on every chain.
 
 .. list-table::
@@ -538,7 +538,7 @@ Each Liberty mode and corner comes as a pair. ``wrasse_pmv_MODE_CORNER.lib`` is 
 hold checks and clock arcs, and they differ only in their clock-to-output tables, which give the latest and the earliest
 arrival at each output. In OpenSTA you read the late model with ``read_liberty -max`` and the early model with
 ``read_liberty -min``; in other tools you give the early model as the min library of the same corner. If you read the late
-model alone, your hold checks against the block's outputs are optimistic, by up to 1.58 ns at the slow corner on
+model alone, your hold checks against the block's outputs are optimistic, by up to 1.62 ns at the slow corner on
 ``scan_out[7]``.
 
 Every arc starts at the block's pin. The models hold no driver, so your timer adds the delay of the chip's own clock tree and
@@ -575,18 +575,18 @@ SRAM arc rests on -55 C data.
    * - Figure
      - Source
    * - outline, core, regions, pins, taps, obstructions
-     - LEF view and final DEF of release run 5
+     - LEF view and final DEF of release run 6
    * - keep-out distances in the margin
-     - GDS view of release run 5, measured by ``scripts/gds_margin.py`` (the nearest shape is ``NWell``, 19.92 um from the west
+     - GDS view of release run 6, measured by ``scripts/gds_margin.py`` (the nearest shape is ``NWell``, 19.92 um from the west
        edge)
    * - clock insertion delay, skew, SRAM lead, clock slew
-     - ``make report-clocks`` on release run 5 with its extracted SPEF, in ``build/clock_report``
+     - ``make report-clocks`` on release run 6 with its extracted SPEF, in ``build/clock_report``
    * - scan chain lengths
-     - ``make scan-shift`` on the final netlist of release run 5, in ``build/scan_shift``
+     - ``make scan-shift`` on the final netlist of release run 6, in ``build/scan_shift``
    * - model against flat timing
-     - ``make check-views`` of release run 5, in ``build/views/checks``
+     - ``make check-views`` of release run 6, in ``build/views/checks``
    * - search-phase power, static drop
-     - sign-off power and IR analysis of release run 5 at the typical corner, with the kit's typical SRAM Liberty and activity
+     - sign-off power and IR analysis of release run 6 at the typical corner, with the kit's typical SRAM Liberty and activity
        without cell delays (estimate)
    * - planned search-phase currents
      - the specification's IR budget (estimate)

@@ -4,16 +4,16 @@ wrasse_pmv,bench_search_cycles,5760
 wrasse_pmv,bench_search_end_ns,455852
 wrasse_pmv,bench_search_start_ns,406892
 wrasse_pmv,bench_window_cycles,18688
-wrasse_pmv,cell_area_um2,774927
+wrasse_pmv,cell_area_um2,775144
 wrasse_pmv,core_area_um2,4.08988e+06
 wrasse_pmv,die_area_um2,4.27992e+06
 wrasse_pmv,excepted_endpoints,3159
 wrasse_pmv,exceptions,21
-wrasse_pmv,hold_slack_ns,0.049962
+wrasse_pmv,hold_slack_ns,0.050288
 wrasse_pmv,max_delays_ns,18
 wrasse_pmv,period_ns,8
-wrasse_pmv,power_mw,116.947
-wrasse_pmv,setup_slack_ns,0.153356
+wrasse_pmv,power_mw,116.952
+wrasse_pmv,setup_slack_ns,0.163276
 wrasse_pmv,synth_cells,34781
 wrasse_pmv,timed_endpoints,31737
-wrasse_pmv,wire_length_um,3.21727e+06
+wrasse_pmv,wire_length_um,3.21825e+06

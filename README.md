@@ -5,61 +5,61 @@ clock, finds the part's rotation and position by scoring an edge template with 3
 from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles after the window's last beat. It is built flat in
 IHP SG13G2 at 125 MHz with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
-The block is signed off: `make release` at commit 78cdad0 gave `SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off`
-and `shift` at the slow, typical and fast corners, every own check and the view check passed, and the release bars that
-followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 5, `runs/fifth_pass.rst`). The run
-was made in a clean clone whose flow stages had been built there from the same stage inputs, every stage at 8 threads. Release
-1.1 is that commit's database and views. It replaces release 1.0 (f740f8e, release run 4), whose Liberty models counted the
-clock ports' drivers into their arcs and had no early clock-to-output arc, and whose GDS held one gate above the stricter
-antenna deck's ratio of 220.
+The block is signed off: `make release` at commit a921593, from an empty build folder, gave `SIGNOFF PASS wrasse_pmv: 29
+passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners, every own check and the view check passed,
+and the release bars that followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 6,
+`runs/sixth_pass.rst`). Every stage of that run, synthesis included, ran at that commit at 8 threads. Release 1.2 is that
+commit's database and views. It replaces release 1.1 (78cdad0, release run 5), whose flow stages up to the clock trees came
+from an earlier build and whose detailed routing started at -0.029 ns on the global-route estimate.
 
-![routed layout, release run 5](runs/images/fifth_pass.png)
+![routed layout, release run 6](runs/images/sixth_pass.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
 of the plan.
 
 ## Targets and results
 
-Every figure is from release run 5 at 78cdad0 (sign-off figures in `runs/signoff.csv`), unless it names another run.
+Every figure is from release run 6 at a921593 (sign-off figures in `runs/signoff.csv`), unless it names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 5, 78cdad0 | closed |
-| search cycles | 5,760 | 5,760 | 5, 78cdad0 | closed |
-| window period, back to back | at most 18,688 cycles | 18,688 | 5, 78cdad0 | closed |
-| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 5, 78cdad0 | closed |
-| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 5, 78cdad0 | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 5, 78cdad0 | closed |
-| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 5, 78cdad0 | closed |
-| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 5, 78cdad0 | closed |
-| utilization, cells and macros over the core | 52% | 51.63% | 5, 78cdad0 | closed |
-| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 5, 78cdad0 | closed |
-| setup, every mode, slow corner | 0 ns | +0.153 ns func, +0.153 ns func_off, +3.391 ns shift | 5, 78cdad0 | closed |
-| hold, every mode and corner | 0 ns | +0.050 ns worst (shift and func, fast), SRAM inputs included | 5, 78cdad0 | closed |
-| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 5, 78cdad0 | closed |
-| routing (router's check) | clean | 0 violations, TopMetal1 included | 5, 78cdad0 | closed |
-| DRC (kit deck with extra rules) | 0 | 0 | 5, 78cdad0 | closed |
-| LVS | clean | clean, SRAMs as black boxes | 5, 78cdad0 | closed |
-| antenna | 0 nets | 0 | 5, 78cdad0 | closed |
-| antenna, stricter deck on the GDS (own report) | a ratio up to 220 may stand | 1 gate flagged, at 200.5; none above 220 (run 4: 255.1) | 5, 78cdad0 | closed |
-| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 5, 78cdad0 | closed |
-| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 5, 78cdad0 | closed |
-| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 5, 78cdad0 | closed |
-| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.095 to 0.374 ns (typical 0.049 to 0.238, fast 0.024 to 0.185) | 5, 78cdad0 | closed |
-| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 5, 78cdad0 | closed |
-| power, workload, typical corner | (report) | 116.9 mW | 5, 78cdad0 | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 5, 78cdad0 | closed |
+| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 6, a921593 | closed |
+| search cycles | 5,760 | 5,760 | 6, a921593 | closed |
+| window period, back to back | at most 18,688 cycles | 18,688 | 6, a921593 | closed |
+| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 6, a921593 | closed |
+| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 6, a921593 | closed |
+| coverage | 90% of lines and branches | 100% and 100% | 6, a921593 | closed |
+| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 6, a921593 | closed |
+| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 6, a921593 | closed |
+| utilization, cells and macros over the core | 52% | 51.63% | 6, a921593 | closed |
+| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 6, a921593 | closed |
+| setup, every mode, slow corner | 0 ns | +0.163 ns func, +0.163 ns func_off, +3.386 ns shift | 6, a921593 | closed |
+| hold, every mode and corner | 0 ns | +0.050 ns worst (shift and func, fast), SRAM inputs included | 6, a921593 | closed |
+| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 6, a921593 | closed |
+| routing (router's check) | clean | 0 violations, TopMetal1 included | 6, a921593 | closed |
+| DRC (kit deck with extra rules) | 0 | 0 | 6, a921593 | closed |
+| LVS | clean | clean, SRAMs as black boxes | 6, a921593 | closed |
+| antenna | 0 nets | 0 | 6, a921593 | closed |
+| antenna, stricter deck on the GDS (own check) | a ratio up to 220 may stand | 2 gates flagged, at 200.9 and 201.2; none above 220 (run 4: 255.1) | 6, a921593 | closed |
+| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 6, a921593 | closed |
+| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 6, a921593 | closed |
+| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 6, a921593 | closed |
+| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.104 to 0.352 ns (typical 0.046 to 0.244, fast 0.017 to 0.190) | 6, a921593 | closed |
+| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 6, a921593 | closed |
+| power, workload, typical corner | (report) | 116.95 mW | 6, a921593 | reported |
+| global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.006 ns, 0 overflow (run 5: -0.029 ns) | 6, a921593 | closed |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 6, a921593 | closed |
 
 Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
 | clk_pix, always-on | 1,775 | 3.527 / 3.576 / 3.626 | 0.100 | 0.072 | 0.054 | 0.069 |
-| clk_pix, switched | 3,517 | 3.405 / 3.533 / 3.635 | 0.231 | 0.164 | 0.127 | 0.052 |
-| clk_pix, SRAMs | 15 | 3.159 / 3.329 / 3.437 | 0.279 | 0.190 | 0.161 | 0.070 |
-| clk_pix, port registers | 110 | 3.501 / 3.564 / 3.612 | 0.111 | 0.116 | 0.151 | 0.060 |
-| clk_ahb, always-on | 390 | 1.321 / 1.381 / 1.433 | 0.112 | 0.078 | 0.058 | 0.062 |
-| clk_ahb, port registers | 86 | 1.321 / 1.351 / 1.423 | 0.102 | 0.070 | 0.050 | 0.061 |
+| clk_pix, switched | 3,517 | 3.344 / 3.475 / 3.580 | 0.236 | 0.167 | 0.127 | 0.052 |
+| clk_pix, SRAMs | 15 | 3.123 / 3.271 / 3.371 | 0.248 | 0.198 | 0.173 | 0.071 |
+| clk_pix, port registers | 110 | 3.438 / 3.558 / 3.612 | 0.174 | 0.152 | 0.171 | 0.060 |
+| clk_ahb, always-on | 390 | 1.319 / 1.381 / 1.433 | 0.114 | 0.080 | 0.059 | 0.062 |
+| clk_ahb, port registers | 86 | 1.319 / 1.350 / 1.423 | 0.104 | 0.071 | 0.051 | 0.061 |
 
 RTL freeze: the RTL is frozen at commit 321f3b9. A later RTL change needs a reason from a report, a review or a failing test.
 Since the freeze: 08a0a5e moves the in-window lane compares from the address stage to the shifter, for the first full pass's
@@ -95,8 +95,8 @@ changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only
 (`flow/eco.tcl`, `make eco`) is part of the chain and runs two rounds: on the extracted routes each round leads any SRAM clock
 that arrives less than 0.15 ns before the switched registers, balances each SRAM clock between its input and output slack, puts
 diodes on the nets near the antenna rule and repairs slew, setup and hold, with a placement estimate under the extraction so
-that the nets it makes are timed with a wire. It keeps every routed wire that it
-does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
+that the nets it makes are timed with a wire. After routing, it repairs the antennas of the new routes with diodes and routes
+those nets again, at most three passes. It keeps every routed wire that it does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
 misreads (`runs/third_pass.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
 reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
@@ -120,13 +120,11 @@ to a routed database and GDS with scan, clock trees, SRAM clock buffers and lead
 that keeps its routes, the own checks with their bad inputs, the hand-off views with their check, and the integration notes.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
-- Global route ended at -0.029 ns on the fitted estimate in run 5, short of the bar of 0 for detailed routing, on the
-  `pixel_weight` broadcast from the shifter to the lanes; the flow's repair leaves out the last-gasp moves, which reached
-  +0.006 ns on the saved database. The ECO closed it (`runs/fifth_pass.rst`).
 - The ECO's third round stopped on RSZ-0074 in run 5 (a global route that misses one pin of a net), after finding nothing to
-  repair, so the chain ends after two rounds. Another database could meet the stop in round 2.
-- The SRAM clock lead step estimates its gain without the new wire: run 5's moves read up to 0.437 ns before routing. The band
-  applies at the slow corner; see the clock table for the routed leads.
+  repair, so the chain ends after two rounds. Another database could meet the stop in round 2. A round's own antenna passes
+  (run 6) leave no antenna work for a third round.
+- The SRAM clock lead step estimates its gain without the new wire: run 6's first ECO round estimated up to 0.423 ns for its
+  moves, and the routed leads came out 0.104 to 0.352 ns. The band applies at the slow corner; see the clock table.
 - The die follows the synthesis area at 52% utilization, so the reduction change of a185871 grew it by 0.5% to 4,279,919 um2,
   within the locked 4,300,000 um2.
 - Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
@@ -135,8 +133,8 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   wire's share, which a lumped pin capacitance cannot show, so they are exact for a driver like `sg13g2_buf_4` only. The arcs
   are set from flat timing, so `check-views` shows that every arc is present and each driver counted once, and is not an
   independent model.
-- The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`, tried again in run 5), so
-  the flow builds the domains from its own regions.
+- The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`; tried again with
+  OpenROAD 26Q2 in the sixth pass), so the flow builds the domains from its own regions.
 - `make -j views check-views` races, since `check-views` reads the views without building them; run them one after the other
   (`make release` does).
 

@@ -11,3 +11,5 @@
 | third-pass | d55bbe9 (synthesis to grid), 1ddf48a (placement to detailed route), a015e56 and ccd2b31 (two ECO rounds), the recording commit | six runs to global route (3a to 3f); run 3f to GDS and a whole `signoff run --record` | -0.083 (func, slow) | met | -0.210 (func, slow) | met | none | 0 (kit deck), router clean; 1 antenna net | 44,966 cells, 51.38% | [third_pass.rst](third_pass.rst) |
 | fourth-pass, release run 4 | a185871 (synthesis to global route), 32e3005 (detailed route, ECO, GDS), f740f8e (`make release`) | GDS, whole `signoff run --record`, own checks, views and their check, `signoff run --release` | +0.152 (func, slow) | met | 0 | +0.052 worst | none | 0 (kit deck), router clean, 0 antenna nets | 45,456 cells, 51.43%, die 2,925.72 x 1,462.86 um | [fourth_pass.rst](fourth_pass.rst) |
 | fifth-pass, release run 5 | a14a0ce to 78cdad0 (global route to GDS), 78cdad0 (`make release`) | GDS, whole `signoff run --record`, own checks with the stricter antenna report, views and their check, `signoff run --release` | +0.153 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates above 220 | 46,871 cells, 51.63%, die 2,925.72 x 1,462.86 um | [fifth_pass.rst](fifth_pass.rst) |
+| sixth-pass, run 6a | 8cb54e9 (every stage, from an empty build folder) | GDS, whole `signoff run --record`, own checks; stopped in the view check | +0.164 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean; 1 antenna net (200.37), SIGNOFF FAIL on antenna | 46,881 cells, 51.63% | [sixth_pass.rst](sixth_pass.rst) |
+| sixth-pass, release run 6 | a921593 (every stage and `make release`, from an empty build folder) | GDS, whole `signoff run --record`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates above 220 | 46,883 cells, 51.63%, die 2,925.72 x 1,462.86 um | [sixth_pass.rst](sixth_pass.rst) |
