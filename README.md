@@ -129,7 +129,7 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   within the locked 4,300,000 um2.
 - Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
   enable (`runs/first_full_pass.rst`).
-- The `clk_ahb` pin reaches its first clock buffer over about 0.9 mm of wire (about 171 fF in run 5). The Liberty arcs keep that
+- The `clk_ahb` pin reaches its first clock buffer over about 0.9 mm of wire (about 171 fF in run 6). The Liberty arcs keep that
   wire's share, which a lumped pin capacitance cannot show, so they are exact for a driver like `sg13g2_buf_4` only. The arcs
   are set from flat timing, so `check-views` shows that every arc is present and each driver counted once, and is not an
   independent model.
