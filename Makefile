@@ -4,6 +4,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Installed OpenROAD-flow-scripts. The flow scripts read FLOW_HOME from the
+# environment, so it is exported as well.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
+$(error FLOW_HOME is '$(FLOW_HOME)', which holds no Makefile; set FLOW_HOME to the flow folder of OpenROAD-flow-scripts)
+endif
+
 # Inputs
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC ?= $(CURDIR)/constraints/wrasse_pmv_flow.sdc
@@ -30,7 +38,7 @@ OPENROAD := env FLOW_BUILD=$(FLOW_BUILD) SYNTH_RESULTS=$(SYNTH_RESULTS) FLOW_SDC
 
 # Write a stage's input hash, touching the stamp only when the content changed
 define input_stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $@)
 	@sha256sum $(1) | sed 's|$(CURDIR)/||' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef

@@ -140,7 +140,9 @@ VIEW_SDC_CHECKS := $(foreach mode,$(VIEW_SDC_MODES),view-check-sdc.$(mode))
 .PHONY: check-views view-checks view-check-files view-check-facts view-check-database view-check-gds \
 	view-check-netlist test-check-views
 
-check-views:
+# Build any view that is missing or older than its inputs first, so that the
+# checks never read a view that another job is still writing
+check-views: $(HANDOFF_VIEWS)
 	@rm -rf $(VIEW_CHECKS)
 	@mkdir -p $(VIEW_CHECKS)
 	@echo "check-views: checking the views in $(VIEWS) against $(FINAL_DB)"

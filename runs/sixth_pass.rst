@@ -167,7 +167,7 @@ compares a release with the record (``signoff run signoff/wrasse_pmv.toml --rele
 
 The whole run took 147 minutes (23:40 to 02:07 UTC): 60 minutes for the flow from synthesis to the GDS, 44 for the recorded
 sign-off, whose DRC was its longest check (2,663 s), 15 for the own checks (most of them the stricter antenna deck), 12 for the
-views and their check, and 16 for the release bars. Release 1.2 is a921593 (tag v1.2); its database and views are in the build
+views and their check, and 16 for the release bars. Release 1.2 is a921593; its database and views are in the build
 folder of that clone.
 
 The bad-input tests of the own checks are not part of ``make release``. They ran after it at a921593 on the release database

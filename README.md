@@ -9,8 +9,7 @@ The block is signed off: `make release` at commit a921593, from an empty build f
 passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners, every own check and the view check passed,
 and the release bars that followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 6,
 `runs/sixth_pass.rst`). Every stage of that run, synthesis included, ran at that commit at 8 threads. Release 1.2 is that
-commit's database and views. It replaces release 1.1 (78cdad0, release run 5), whose flow stages up to the clock trees came
-from an earlier build and whose detailed routing started at -0.029 ns on the global-route estimate.
+commit's database and views, and the table under Releases lists every release.
 
 ![routed layout, release run 6](runs/images/sixth_pass.png)
 
@@ -70,6 +69,17 @@ at global route (-1.326 ns). a185871 registers each reduction tree leaf's select
 `best_moved` select, for the third pass's worst paths (-0.083 ns). Each change kept 7 cycles from template read to accumulate
 and the outputs cycle for cycle; bench, coverage and mutants pass, and the review of each change is in `doc/design_review.rst`
 (T1 to T6).
+
+## Releases
+
+A release is the database and hand-off views that one commit gives in a release run (`make release` from that commit). The
+repository has no tags, so you find a release by its commit in the table below. Each release has its run record, and release
+1.2 also has a release record with its worst paths and its power by group and domain (`make release-record`).
+
+| Release | Commit | Release run | What changed |
+|---|---|---|---|
+| 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
+| 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
 
 ## Tools
 
@@ -135,7 +145,5 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   independent model.
 - The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`; tried again with
   OpenROAD 26Q2 in the sixth pass), so the flow builds the domains from its own regions.
-- `make -j views check-views` races, since `check-views` reads the views without building them; run them one after the other
-  (`make release` does).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
