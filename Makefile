@@ -254,33 +254,41 @@ ci-function:
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_1_global_place.odb --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off on the final layout, then the project's own checks. The own
-# checks run even where the command fails, and make fails if either did.
+# Whole sign-off on the final layout, then the project's own checks, for
+# release 1.2's design and for revision 2, the change made on its database
+# (mk/eco.mk). The own checks run even where the command fails, and make fails
+# if any step did.
 OWN_CHECKS := prove-inputs-gate scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
 	check-utilization check-tm2 report-ir report-antenna report-clocks
+ECO_SIGNOFF_CONFIG := signoff/wrasse_pmv_eco1.toml
 
 .PHONY: signoff own-checks
-signoff: $(FLOW_BUILD)/9_final.gds
+signoff: $(FLOW_BUILD)/9_final.gds $(ECO_FLOW)/9_final.gds eco-src
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wrasse_pmv -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/wrasse_pmv_eco1 -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # Release run: the recorded sign-off with the own checks, the hand-off views
 # and their check, then the release bars where signoff/pending lists no open
-# item. The command compares a release with the record, so the two are runs of
-# their own. Each step runs after a failure too.
+# item, for both designs. The command compares a release with the record, so
+# the two are runs of their own. Each step runs after a failure too.
 .PHONY: release
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory views check-views || status=1; \
+	$(MAKE) --no-print-directory eco-views eco-check-views || status=1; \
 	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
 		echo "release: signoff/pending lists open items, so the release bars are not applied"; status=1; \
-	else signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(THREADS) || status=1; fi; \
+	else \
+		signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(THREADS) || status=1; \
+		signoff run $(ECO_SIGNOFF_CONFIG) --release --out build/signoff/release_eco1 -j $(THREADS) || status=1; \
+	fi; \
 	echo "release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 

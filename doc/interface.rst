@@ -6,6 +6,10 @@ an edge template and a set of polarity features, and returns a 64-bit verdict ex
 window's last beat. Software loads the template tables and the configuration over AHB-Lite and controls the switched supply.
 This document gives everything that you can see at the ports and registers.
 
+Two revisions of the block exist, and ``ID`` tells them apart. Revision 1 (``ID`` = 0x504D5601) is release 1.2. Revision 2
+(``ID`` = 0x504D5602) is release 1.3, made from release 1.2 by an engineering change that lets software clear
+``STATUS.OVERRUN`` without a pixel reset. Everything below holds for both revisions unless a revision is named.
+
 Ports
 -----
 
@@ -270,7 +274,8 @@ Response timing
 These accesses are refused at once with the two-cycle ERROR, and have no effect:
 
 - an unmapped address, ``ahb_hsize`` other than 2, or an address with ``ahb_haddr[1:0]`` other than 0;
-- a write to a read-only register (``ID``, ``STATUS``, ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES``, ``VERDICT_COUNT``);
+- a write to a read-only register (``ID``, ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES``, ``VERDICT_COUNT``, and in
+  revision 1 ``STATUS``);
 - a template or feature access while ``STATUS.PIX_READY`` or ``STATUS.SW_ON`` reads 0.
 
 A template or feature access that is accepted crosses to the pixel domain. It ends with ERROR and has no effect when, at the
@@ -293,15 +298,16 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x504D5601
+     - 0x504D5601 in revision 1, 0x504D5602 in revision 2
    * - 0x04
      - ``CTRL``
      - RW
      - [0] ``POWER_ON``: request the switched domain on. [1] ``TABLES_LOADED``: see below. Reset 0.
    * - 0x08
      - ``STATUS``
-     - RO
-     - [0] ``PIX_READY``, [1] ``SW_ON``, [2] ``CHECK_BUSY``, [3] ``POWER_FAULT``, [4] ``OVERRUN``
+     - RO (revision 1), RW1C (revision 2)
+     - [0] ``PIX_READY``, [1] ``SW_ON``, [2] ``CHECK_BUSY``, [3] ``POWER_FAULT``, [4] ``OVERRUN``. In revision 2 a write of 1
+       to bit 4 clears ``OVERRUN``.
    * - 0x0C
      - ``MAG_THRESH``
      - RW
@@ -337,8 +343,27 @@ Unused bits read 0 and writes to them are ignored. A register read returns the v
 ``PIX_READY`` is 1 once the pixel domain is out of reset. ``SW_ON`` is 1 while the switched domain is on, out of reset and not
 isolated. ``CHECK_BUSY`` is 1 from the end mark of a window whose check starts to that window's verdict. ``POWER_FAULT`` is 1 after
 the board dropped ``pwr_sw_ack`` while ``pwr_sw_req`` stood and after the acknowledge had been seen, until you clear
-``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark
-was left unanswered, until the next pixel reset.
+``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark was left unanswered. In revision 1 it stays 1 until the next pixel reset.
+
+In revision 2 a pixel reset still clears ``OVERRUN``, and so does a write to ``STATUS`` with bit 4 set, while the pixel domain
+keeps running and the windows in flight keep their verdicts. A write to ``STATUS`` ends with OKAY and no wait state. Bits 3 to 0
+and a write of 0 to bit 4 have no effect. The clear travels to the pixel domain by a handshake and takes effect at one
+``clk_pix`` edge, the clearing edge. An end mark that is left unanswered at the clearing edge or later sets ``OVERRUN`` again,
+so no overrun is lost, and the set wins over the clear at the clearing edge itself.
+
+Reads see the clear as follows. A register read returns the value that the register holds in the read's wait state, the first
+cycle of its data phase. Call the first ``clk_ahb`` cycle after the write's data phase cycle 1. From cycle 1 on, ``OVERRUN`` reads
+0 until the handshake is idle again, which is at most 16 ``clk_ahb`` cycles later at the specified clock periods, or 30 when an
+earlier clear is still in flight. A read pipelined directly behind the write has its wait state in cycle 1, so no read after
+the write can return the 1 from before the clear. In that window a read returns 0 even when an end mark was left unanswered
+after the clearing edge. Once the handshake is idle, reads return the pixel domain's flag through its synchronizer again, so an
+overrun set at or after the clearing edge reads 1 from then on.
+
+Further writes of 1 while a clear is in flight queue one more clear, which starts when the handshake is idle, so the last
+write's clear always takes effect after that write. A clear that is in flight when ``rst_ahb_n`` is asserted may or may not
+take effect, like any other register write that the reset undoes, and the handshake returns to idle. A clear that is in
+flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset, and ``OVERRUN`` is 0 after that reset
+in any case. A clear during a check (``CHECK_BUSY`` = 1) does not affect the check or its verdict.
 
 ``TABLES_LOADED`` tells the pixel domain that the template and feature banks are valid. Write 1 to set it after you have loaded
 them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every accepted template

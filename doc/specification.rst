@@ -382,7 +382,18 @@ always-on registers without reset before its acknowledge rises. The handshakes c
 - template and feature accesses, from ``pmv_ahb_slave`` to ``pmv_pixel_bridge``, which checks the pixel-domain state and forwards
   the access to the memory port in ``u_sw``;
 - the configuration set, from ``pmv_registers`` to ``pmv_pixel_bridge``, which holds it until a window's first beat;
-- each verdict with its search cycle count, from ``pmv_pixel_bridge`` to ``pmv_registers``.
+- each verdict with its search cycle count, from ``pmv_pixel_bridge`` to ``pmv_registers``;
+- in revision 2, each clear of ``STATUS.OVERRUN``, from ``pmv_registers`` to ``pmv_pixel_bridge``, which clears the flag in
+  ``pmv_output_stage`` at the edge where it raises its acknowledge (the clearing edge).
+
+The clear's handshake carries no data. Its request rises only when the previous round is idle, so a write of 1 that meets a
+round in flight waits in ``pmv_registers`` for one more round. ``pmv_registers`` reads ``OVERRUN`` as 0 from the cycle that
+commits the write until its synchronized acknowledge has fallen again. By then the synchronized flag has passed at least four
+``clk_ahb`` edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after
+that edge is not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to
+idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear,
+at the second or third ``clk_pix`` edge after the release. The reset has already cleared the flag, and at most one end mark
+arrives a cycle, so the queue of four cannot be full yet and no overrun can be lost.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,
 the switched domain's state, ``CHECK_BUSY``, ``POWER_FAULT`` and ``OVERRUN`` into ``clk_ahb``, each from an AON register.

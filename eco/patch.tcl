@@ -1,0 +1,565 @@
+# Revision 2 netlist change
+
+# The change, as the difference between the two synthesized netlists gives it
+# (eco/diff.ys), made on the routed netlist. Registers that revision 2 adds
+# take the names that its synthesis gives them. Registers whose next state
+# changes keep their cells, and a small rectifying gate between the old
+# next-state net and the D pin makes the new function, so that no start cell
+# is removed:
+#   u_ahb_slave: a write to STATUS is served as a register write, not refused
+#   u_ahb_slave.ahb_hrdata[1:0]: ID bits 0 and 1 invert (0x504D5601 to 0x504D5602)
+#   u_ahb_slave.ahb_hrdata[4]: STATUS.OVERRUN reads 0 while a clear is busy
+#   u_output_stage.overrun: a clear resets it unless a set comes at the same edge
+
+set ::patch_prefix eco1_
+set ::patch_cells {}
+set ::patch_nets {}
+set ::patch_registers {}
+set ::patch_rewired {}
+# Farthest that a new register may sit from an existing clock leaf's buffer, in um
+set ::patch_leaf_reach 60.0
+
+# Register cell by its name in the RTL, as synthesis puts it ahead of the cell type
+proc register_cell {name} {
+  if {![info exists ::register_cells]} {
+    set ::register_cells {}
+    foreach inst [[block] getInsts] {
+      set plain [plain_name $inst]
+      set end [string first "\$_" $plain]
+      if {$end > 0 && [$inst findITerm CLK] != "NULL"} {
+        dict set ::register_cells [string range $plain 0 [expr {$end - 1}]] $inst
+      }
+    }
+  }
+  if {![dict exists $::register_cells $name]} {
+    error "no register $name"
+  }
+  return [dict get $::register_cells $name]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net == "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc q {name} {
+  return [pin_net [register_cell $name] Q]
+}
+
+# Net that an input port drives inside the block, after its port buffer
+proc port {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    return [pin_net [lindex $loads 0] X]
+  }
+  return $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [block] $name]
+  lappend ::patch_nets $net
+  return $net
+}
+
+# Add a cell; pins maps each input pin to a net, and the output gets a new net
+proc gate {master name pins} {
+  set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $::patch_prefix$name]
+  if {$cell == "NULL"} {
+    error "cannot make $name of $master"
+  }
+  foreach {pin net} $pins {
+    [$cell findITerm $pin] connect $net
+  }
+  set net [new_net $::patch_prefix${name}_out]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  add_to_region $cell aon
+  lappend ::patch_cells $cell
+  return $net
+}
+
+# Put a rectifying gate between a register's old next-state net and its D pin
+proc rectify {name master pins_of_old} {
+  set register [register_cell $name]
+  set d [$register findITerm D]
+  set old [pin_net $register D]
+  set resolved {}
+  foreach {pin net} $pins_of_old {
+    lappend resolved $pin [expr {$net == "OLD" ? $old : $net}]
+  }
+  set tag [string map {. _ [ _ ] ""} $name]
+  set new [gate $master ${tag}_next $resolved]
+  $d disconnect
+  $d connect $new
+  lappend ::patch_rewired $name
+}
+
+# Add a scan register, named as synthesis names it. Its clock, reset and scan
+# enable come once it is placed (connect_patch_registers).
+proc register {name type net_name d} {
+  set master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+  set cell [odb::dbInst_create [block] $master "$name\$_${type}_"]
+  [$cell findITerm D] connect $d
+  set net [[block] findNet $net_name]
+  if {$net == "NULL"} {
+    set net [new_net $net_name]
+  }
+  [$cell findITerm Q] connect $net
+  add_to_region $cell aon
+  lappend ::patch_cells $cell
+  lappend ::patch_registers $cell
+  return $net
+}
+
+proc make_patch {} {
+  # Write to STATUS, decoded from the address phase as the slave decodes a refusal
+  set zero_high [gate sg13g2_nor4_1 status_write_zero_high [list A [port ahb_haddr\[15\]] B [port ahb_haddr\[14\]] \
+    C [port ahb_haddr\[13\]] D [port ahb_haddr\[12\]]]]
+  set zero_middle [gate sg13g2_nor4_1 status_write_zero_middle [list A [port ahb_haddr\[11\]] B [port ahb_haddr\[10\]] \
+    C [port ahb_haddr\[9\]] D [port ahb_haddr\[8\]]]]
+  set zero_low [gate sg13g2_nor4_1 status_write_zero_low [list A [port ahb_haddr\[7\]] B [port ahb_haddr\[6\]] \
+    C [port ahb_haddr\[5\]] D [port ahb_haddr\[4\]]]]
+  set zero_word [gate sg13g2_nor4_1 status_write_zero_word [list A [port ahb_haddr\[3\]] B [port ahb_haddr\[1\]] \
+    C [port ahb_haddr\[0\]] D [port ahb_hsize\[2\]]]]
+  set size_word [gate sg13g2_nor2b_1 status_write_size [list A [port ahb_hsize\[0\]] B_N [port ahb_hsize\[1\]]]]
+  set zeros [gate sg13g2_and4_1 status_write_zeros [list A $zero_high B $zero_middle C $zero_low D $zero_word]]
+  set transfer [gate sg13g2_and4_1 status_write_transfer [list A [port ahb_haddr\[2\]] B [port ahb_hsel] \
+    C [port ahb_hready] D [port ahb_htrans\[1\]]]]
+  set ready [gate sg13g2_and3_1 status_write_ready [list A [port ahb_hwrite] B [q u_ahb_slave.ahb_hreadyout] \
+    C $size_word]]
+  set status_write [gate sg13g2_and3_1 status_write [list A $zeros B $transfer C $ready]]
+
+  # Serve it as a register write: OKAY with no wait state, and a commit
+  rectify u_ahb_slave.ahb_hreadyout sg13g2_or2_1 [list A OLD B $status_write]
+  rectify u_ahb_slave.write_accept sg13g2_or2_1 [list A OLD B $status_write]
+  rectify u_ahb_slave.ahb_hresp sg13g2_nor2b_1 [list A $status_write B_N OLD]
+  rectify u_ahb_slave.read_wait sg13g2_nor2b_1 [list A $status_write B_N OLD]
+  rectify u_ahb_slave.error_first sg13g2_mux2_1 [list A0 OLD A1 [q u_ahb_slave.error_first] S $status_write]
+
+  # Commit of a write of 1 to STATUS.OVERRUN
+  set index_other [gate sg13g2_nor3_1 clear_index_other [list A [q u_ahb_slave.register_write_index\[3\]] \
+    B [q u_ahb_slave.register_write_index\[2\]] C [q u_ahb_slave.register_write_index\[0\]]]]
+  set clear_write [gate sg13g2_and4_1 clear_write [list A [q u_ahb_slave.register_write] \
+    B [q u_ahb_slave.register_write_index\[1\]] C $index_other D [q u_ahb_slave.register_write_data\[4\]]]]
+
+  # Guard after reset, as the other handshakes have it
+  set link_high [gate sg13g2_and2_1 clear_link_high [list A [q u_registers.link_count\[2\]] \
+    B [q u_registers.link_count\[1\]]]]
+  set link_ready [gate sg13g2_nor2b_1 clear_link_ready [list A [q u_registers.link_count\[0\]] B_N $link_high]]
+
+  # Request side of the clear's handshake
+  set acknowledge_stage [register u_registers.u_overrun_clear_acknowledge_sync.stage1 DFF_PN0 \
+    u_registers.u_overrun_clear_acknowledge_sync.stage1 [new_net overrun_clear_acknowledge]]
+  set acknowledge_seen [register u_registers.u_overrun_clear_acknowledge_sync.data_out DFF_PN0 \
+    u_registers.overrun_clear_acknowledge_seen $acknowledge_stage]
+  set queued_next [new_net ${::patch_prefix}clear_queued_next]
+  set request_next [new_net ${::patch_prefix}clear_request_next]
+  set queued [register u_registers.overrun_clear_queued DFFE_PN0P u_registers.overrun_clear_queued $queued_next]
+  set request [register u_registers.overrun_clear_request DFFE_PN0P overrun_clear_request $request_next]
+  set idle [gate sg13g2_nor2_1 clear_idle [list A $request B $acknowledge_seen]]
+  set start [gate sg13g2_and3_1 clear_start [list A $queued B $link_ready C $idle]]
+  set queued_held [gate sg13g2_nor2b_1 clear_queued_held [list A $start B_N $queued]]
+  set request_held [gate sg13g2_nor2b_1 clear_request_held [list A $acknowledge_seen B_N $request]]
+  set cell [lindex [gate_cell [gate sg13g2_or2_1 clear_queued_or [list A $clear_write B $queued_held]]] 0]
+  move_output $cell $queued_next
+  set cell [lindex [gate_cell [gate sg13g2_or2_1 clear_request_or [list A $start B $request_held]]] 0]
+  move_output $cell $request_next
+  set busy [gate sg13g2_or4_1 clear_busy [list A $clear_write B $queued C $request D $acknowledge_seen]]
+
+  # Read data: ID revision 2, and OVERRUN masked while the clear is busy
+  set read_id [gate sg13g2_nor4_1 read_index_id [list A [q u_ahb_slave.address\[3\]] B [q u_ahb_slave.address\[2\]] \
+    C [q u_ahb_slave.address\[1\]] D [q u_ahb_slave.address\[0\]]]]
+  set read_other [gate sg13g2_nor3_1 read_index_other [list A [q u_ahb_slave.address\[3\]] \
+    B [q u_ahb_slave.address\[2\]] C [q u_ahb_slave.address\[0\]]]]
+  set id_read [gate sg13g2_and2_1 id_read [list A [q u_ahb_slave.read_wait] B $read_id]]
+  set status_masked [gate sg13g2_and4_1 status_read_masked [list A [q u_ahb_slave.read_wait] \
+    B [q u_ahb_slave.address\[1\]] C $read_other D $busy]]
+  rectify u_ahb_slave.ahb_hrdata\[0\] sg13g2_xor2_1 [list A OLD B $id_read]
+  rectify u_ahb_slave.ahb_hrdata\[1\] sg13g2_xor2_1 [list A OLD B $id_read]
+  rectify u_ahb_slave.ahb_hrdata\[4\] sg13g2_nor2b_1 [list A $status_masked B_N OLD]
+
+  # Acknowledge side in the pixel domain
+  set request_stage [register u_pixel_bridge.u_overrun_clear_request_sync.stage1 DFF_PN0 \
+    u_pixel_bridge.u_overrun_clear_request_sync.stage1 $request]
+  set request_seen [register u_pixel_bridge.u_overrun_clear_request_sync.data_out DFF_PN0 \
+    u_pixel_bridge.overrun_clear_request_seen $request_stage]
+  set acknowledge [register u_pixel_bridge.overrun_clear_acknowledge DFF_PN0 overrun_clear_acknowledge $request_seen]
+  set clear [gate sg13g2_nor2b_1 overrun_clear [list A $acknowledge B_N $request_seen]]
+
+  # Clear OVERRUN unless an end mark meets the full queue at the same edge
+  set count_low [gate sg13g2_nor2_1 overrun_count_low [list A [q u_output_stage.count\[1\]] \
+    B [q u_output_stage.count\[0\]]]]
+  set overrun_set [gate sg13g2_and3_1 overrun_set [list A [q u_input_stage.end_valid] \
+    B [q u_output_stage.count\[2\]] C $count_low]]
+  set cleared [gate sg13g2_nor2b_1 overrun_cleared [list A $overrun_set B_N $clear]]
+  rectify u_output_stage.overrun sg13g2_nor2b_1 [list A $cleared B_N OLD]
+}
+
+# Cell that drives a net of the patch
+proc gate_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst] $iterm]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Drive a net that a register already reads, and drop the gate's own net
+proc move_output {cell net} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set own [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      set ::patch_nets [lsearch -all -inline -not -exact $::patch_nets $own]
+      odb::dbNet_destroy $own
+    }
+  }
+}
+
+# Give each new register the reset and scan enable of its clock's registers
+# nearby, on a net with room under the fanout limit of 8. The registers of each
+# clock share one clock leaf: an existing one with room for all of them, or
+# else a new leaf buffer beside the nearest leaf, on that leaf's own parent net.
+proc connect_patch_registers {} {
+  foreach prefixes {{u_registers. u_ahb_slave.} {u_pixel_bridge. u_output_stage.}} {
+    set cells {}
+    foreach cell $::patch_registers {
+      if {[string match [lindex $prefixes 0]* [plain_name $cell]]} {
+        lappend cells $cell
+      }
+    }
+    set leaf [clock_leaf_for $cells $prefixes]
+    foreach cell $cells {
+      [$cell findITerm CLK] connect $leaf
+      foreach pin {RESET_B SCE} {
+        set net [nearest_free_net $cell $pin $prefixes 1]
+        [$cell findITerm $pin] connect $net
+        puts "ECO: [plain_name $cell] $pin on [$net getName], now [input_count $net] loads"
+      }
+    }
+    puts "ECO: [llength $cells] registers clocked by [$leaf getName], now [input_count $leaf] loads"
+  }
+}
+
+proc clock_leaf_for {cells prefixes} {
+  set first [lindex $cells 0]
+  set leaf [nearest_free_net $first CLK $prefixes [llength $cells]]
+  if {$leaf != ""} {
+    lassign [gate_cell $leaf] driver
+    lassign [$driver getLocation] dx dy
+    lassign [$first getLocation] x y
+    if {abs($dx - $x) + abs($dy - $y) < [dbu $::patch_leaf_reach]} {
+      return $leaf
+    }
+  }
+  set sibling [gate_cell [nearest_free_net $first CLK $prefixes 0]]
+  lassign $sibling buffer
+  set parent [pin_net $buffer A]
+  if {[input_count $parent] >= 8} {
+    error "the parent net [$parent getName] of [$buffer getName] has no room for another leaf"
+  }
+  set name ${::patch_prefix}clock_leaf_[string map {. ""} [lindex $prefixes 0]]
+  set cell [odb::dbInst_create [block] [$buffer getMaster] $name]
+  [$cell findITerm A] connect $parent
+  set leaf [new_net ${name}_out]
+  [$cell findITerm X] connect $leaf
+  $leaf setSigType CLOCK
+  $cell setLocation {*}[$first getLocation]
+  $cell setPlacementStatus PLACED
+  add_to_region $cell aon
+  lappend ::patch_cells $cell
+  puts "ECO: new clock leaf buffer $name ([[$buffer getMaster] getName]) on [$parent getName] beside [$buffer getName]"
+  return $leaf
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nearest net on a pin of the clock's registers that has room for more loads.
+# With room 0 any such net will do.
+proc nearest_free_net {cell pin prefixes room} {
+  lassign [$cell getLocation] x y
+  set best ""
+  set best_distance 1e18
+  set seen {}
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $::patch_cells $inst] >= 0 || ![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [plain_name $inst]
+    if {![string match [lindex $prefixes 0]* $name] && ![string match [lindex $prefixes 1]* $name]} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net == "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lassign [gate_cell $net] driver
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]] || [input_count $net] + $room > 8} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best == "" && $pin != "CLK"} {
+    error "no $pin net with room near [plain_name $cell]"
+  }
+  return $best
+}
+
+# Scan: string the new registers of each clock into a chain of that clock and
+# domain, between a register and the next one in the chain nearby
+proc stitch_patch_registers {} {
+  foreach prefix {u_registers u_pixel_bridge} {
+    set chain {}
+    foreach cell $::patch_registers {
+      if {[string match $prefix.* [plain_name $cell]]} {
+        lappend chain $cell
+      }
+    }
+    # Keep each synchronizer's first stage ahead of its second, and go in ahead
+    # of the nearest register of the same clock whose scan input comes from
+    # another register
+    set chain [lsort -command compare_stage $chain]
+    set reference [nearest_chain_register [lindex $chain 0] [list $prefix. [expr {$prefix == "u_registers" ?
+      "u_ahb_slave." : "u_output_stage."}]]]
+    set like [plain_name $reference]
+    set scan_in [[$reference findITerm SCD] getNet]
+    set previous $scan_in
+    foreach cell $chain {
+      [$cell findITerm SCD] connect $previous
+      set previous [pin_net $cell Q]
+    }
+    [$reference findITerm SCD] disconnect
+    [$reference findITerm SCD] connect $previous
+    puts "ECO: [llength $chain] registers stitched ahead of $like: [join [lmap cell $chain {plain_name $cell}] {, }]"
+  }
+}
+
+proc nearest_chain_register {cell prefixes} {
+  lassign [$cell getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach inst [[block] getInsts] {
+    if {[lsearch -exact $::patch_cells $inst] >= 0 || ![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [plain_name $inst]
+    if {![string match [lindex $prefixes 0]* $name] && ![string match [lindex $prefixes 1]* $name]} {
+      continue
+    }
+    set net [[$inst findITerm SCD] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    lassign [gate_cell $net] driver
+    if {![string match sg13g2_sdfrbpq_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    error "no chain register near [plain_name $cell]"
+  }
+  return $best
+}
+
+proc compare_stage {a b} {
+  set rank {stage1 1 data_out 2}
+  set rank_a 3
+  set rank_b 3
+  foreach {word value} $rank {
+    if {[string match *.$word* [plain_name $a]]} { set rank_a $value }
+    if {[string match *.$word* [plain_name $b]]} { set rank_b $value }
+  }
+  if {$rank_a != $rank_b} {
+    return [expr {$rank_a - $rank_b}]
+  }
+  return [string compare [plain_name $a] [plain_name $b]]
+}
+
+proc report_patch {} {
+  set counts {}
+  foreach cell $::patch_cells {
+    dict incr counts [[$cell getMaster] getName]
+  }
+  puts "ECO: [llength $::patch_cells] cells added, [llength $::patch_registers] of them registers"
+  dict for {master count} $counts {
+    puts [format "  %-20s %d" $master $count]
+  }
+  puts "ECO: D pins rewired: [join $::patch_rewired {, }]"
+}
+
+# Start each new cell at the mean place of the cells that it joins, over a few
+# rounds since new cells join each other, then take out the fill where it lands
+proc place_patch_cells {} {
+  set waiting $::patch_cells
+  while {[llength $waiting] > 0} {
+    set next {}
+    foreach cell $waiting {
+      set place [anchor_place $cell]
+      if {$place == ""} {
+        lappend next $cell
+      } else {
+        $cell setLocation {*}$place
+        $cell setPlacementStatus PLACED
+      }
+    }
+    if {[llength $next] == [llength $waiting]} {
+      error "[llength $next] new cells join no placed cell"
+    }
+    set waiting $next
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    foreach cell $::patch_cells {
+      $cell setLocation {*}[anchor_place $cell]
+    }
+  }
+}
+
+# Put each new cell on the fill nearest to its start place: a run of abutting
+# fill cells in one row of the aon region that is wide enough, at a site of
+# that row. Only the fill under the cell is taken out; the rest of the run
+# stays, and the gaps are filled again before routing.
+proc legalize_patch_cells {} {
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set fills {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] == "CORE_SPACER" && [$inst getRegion] != "NULL"
+        && [[$inst getRegion] getName] == "aon"} {
+      lassign [$inst getLocation] x y
+      dict lappend fills $y [list $x [[$inst getMaster] getWidth] $inst]
+    }
+  }
+  set removed 0
+  foreach cell [lsort -command compare_width $::patch_cells] {
+    lassign [$cell getLocation] ax ay
+    set width [[$cell getMaster] getWidth]
+    set best ""
+    set best_distance 1e18
+    dict for {y row} $fills {
+      if {abs($y - $ay) > [dbu 200.0]} {
+        continue
+      }
+      set run_start -1
+      set run_end -1
+      foreach fill [lsort -integer -index 0 $row] {
+        lassign $fill x fill_width
+        if {$x != $run_end} {
+          set run_start $x
+        }
+        set run_end [expr {$x + $fill_width}]
+        if {$run_end - $run_start < $width} {
+          continue
+        }
+        # Nearest site of the run to the start place
+        set place [expr {min(max($ax, $run_start), $run_end - $width)}]
+        set place [expr {$run_start + (($place - $run_start) / $site_width) * $site_width}]
+        set distance [expr {abs($place - $ax) + abs($y - $ay)}]
+        if {$distance < $best_distance} {
+          set best [list $place $y]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best == ""} {
+      error "no free sites for [$cell getName]"
+    }
+    lassign $best x y
+    set row [dict get $fills $y]
+    set kept {}
+    set orient ""
+    foreach fill $row {
+      lassign $fill fx fill_width inst
+      if {$fx < $x + $width && $fx + $fill_width > $x} {
+        set orient [$inst getOrient]
+        odb::dbInst_destroy $inst
+        incr removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fills $y $kept
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "ECO: [llength $::patch_cells] new cells put on fill, $removed fill cells taken out"
+}
+
+# Widest cells first, so that they find a run before the small ones split it
+proc compare_width {a b} {
+  return [expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}]
+}
+
+proc anchor_place {cell} {
+  set xs {}
+  set ys {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net == "NULL" || [$net isSpecial] || $pin in {CLK RESET_B SCE SCD}} {
+      continue
+    }
+    # A synchronizer's first stage goes to the clock that reads it
+    if {$pin == "D" && [string match *.stage1* [plain_name $cell]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst == $cell || [$inst getPlacementStatus] == "NONE"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc report_patch_places {} {
+  foreach cell $::patch_cells {
+    lassign [$cell getLocation] x y
+    puts [format "  %-60s %-16s %9.3f %9.3f" [plain_name $cell] [[$cell getMaster] getName] [microns $x] [microns $y]]
+  }
+}
