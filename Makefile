@@ -293,4 +293,4 @@ release:
 	exit $$status
 
 # The test command of the project
-ci: ci-function prove-inputs-gate test-report-antenna ci-flow ci-early
+ci: ci-function ci-function-eco eco-unit test-eco-unit prove-inputs-gate test-report-antenna ci-flow ci-early

@@ -5,7 +5,8 @@ Each row below is a fault of the block's architecture, shown by a concrete case 
 specification and the Wrasse-PMV interface document now make and the test or run that covers it. R1 to R11 are the findings of
 the review of the architecture before design work. S1 to S6 were found on a second reading of it. T1 to T5 come from the review
 of the bank stage and the earlier stop of the switched clock, two changes made after the RTL freeze for a routed setup miss and for
-R3. T6 comes from the review of the reduction's registered leaf selects, made for the third pass's setup miss.
+R3. T6 comes from the review of the reduction's registered leaf selects, made for the third pass's setup miss. U1 to U3 come from
+the review of revision 2, the engineering change that makes ``STATUS.OVERRUN`` write-one-to-clear.
 
 Tests are named as testbench runs (bench, selected with ``+test=NAME``), cases of the reference model (model), flow scripts, and
 records in ``runs/``. The bench runs are the twelve of ``design.json``. Results on the routed design are in ``runs/sixth_pass.rst`` (release run 6).
@@ -207,6 +208,45 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - bench, coverage and mutants at a185871 and in release runs 4 (f740f8e), 5 (78cdad0) and 6 (a921593), where the
        ``cases`` run puts the best candidate at every lane and the mutant of a leaf select is killed; sign-off of release run 6:
        setup +0.163 ns at the slow corner (``runs/sixth_pass.rst``)
+   * - U1
+     - The interface gives the outcome of an overrun against a clear only at the clearing edge, which cannot be seen at the
+       ports. That edge comes 36 to 47 ns after the write's data phase ends, so an end mark left unanswered in between is
+       cleared although it arrived after the write had completed with OKAY. A testbench cannot tell this case from a lost
+       overrun, and "no overrun is lost" does not hold for software that reads after its own write.
+     - medium
+     - A row in "Where requests meet" of the interface, stated at the ports. An unanswered end mark that the pins sample
+       before the write's data phase ends is cleared with it. One sampled after the read window ends (cycle 16, or 30 with an
+       earlier clear in flight) sets ``OVERRUN`` again. For one in between the order is free. The sentence on lost overruns
+       now speaks of an overrun after the clearing edge.
+     - revision 2 bench (``eco/tb.patch``): ``pixel_errors`` sweeps one unanswered end mark from four edges before to 20
+       edges after the write at four clock phases and sees both outcomes, and ``ahb`` clears during a check; the unit test
+       ``make eco-unit`` shows the set winning at the clearing edge and fails on a stage whose clear wins
+       (``make test-eco-unit``)
+   * - U2
+     - The interface gives two rules for register reads. Under the register table a read returns the value at the end of the
+       address phase, and in the ``OVERRUN`` paragraphs the value in the read's wait state. For a ``STATUS`` read pipelined
+       behind a write of 1 to bit 4, the first rule gives the 1 from before the write, because the write commits in the
+       read's wait state, while the RTL returns 0.
+     - low
+     - The register table states one rule, that a read returns the value in its wait state, the first cycle of its data
+       phase, which already includes a register write whose data phase ended as that cycle began. The ``OVERRUN`` paragraphs
+       then refer to it.
+     - revision 2 bench: ``ahb`` and ``pixel_errors`` read ``STATUS`` directly behind each write and in the window after
+       it
+   * - U3
+     - The specification has the pixel side answer a clear request that still stands after ``rst_pix_n`` at the second or
+       third ``clk_pix`` edge after the release. The RTL answers at the third edge after the pixel domain leaves reset, the
+       fifth after the pin rises. With a pulse shorter than the minimum of 64 ns, an acknowledge that the register block
+       caught just before the reset ends the round, the next write's round is then completed by the repeated answer to the
+       old request, and that write's own clearing edge comes after ``OVERRUN`` reads from its synchronizer again, at the
+       seventh edge after the release at the latest.
+     - low
+     - No RTL change, because nothing is lost. The output stage is reset by the same pulse, so with a beat on every edge the
+       earliest ``OVERRUN`` set is at the seventh edge after the release, and the set wins there. The specification is to
+       give the third edge after the release for a reset of at least the minimum length and the seventh at the latest for a
+       shorter pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
+     - revision 2 bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
+       without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the
@@ -215,3 +255,25 @@ maps, the 12-bit accumulator, the 15-bit histogram bins, the verdict layout, the
 macro areas and row widths, the pin counts per edge, the SRAM access and hold figures, the port budgets, the IR budget (about 14.5
 mV of 19.2 mV on ``VDD_SW``) and the TopMetal1 track count over row A. Channel 1's horizontal routing was not shown to fail and is
 to be judged at the first global route.
+
+For revision 2 the following cases were worked through the patched RTL with both clock orders and with each synchronizer
+resolving an edge early or late, and they match the documents:
+
+- an overrun one edge before the clearing edge is cleared, and one at that edge or one edge after it is kept;
+- each reset alone, asserted before the request rises, before the pixel side sees it, after the clearing edge before the
+  acknowledge is seen and while the request falls, and a ``STATUS`` write in the first cycle after each release;
+- a clear while ``CHECK_BUSY`` is 1, which reaches the ``OVERRUN`` flip-flop alone;
+- writes of 1 while a clear is in flight, and a read pipelined behind the write, which reads 0;
+- the zero-wait OKAY of a ``STATUS`` write;
+- idle level 0, both resets reading as idle and the link guard on the clear's handshake;
+- the clear's logic in ``pmv_registers``, ``pmv_pixel_bridge`` and ``pmv_output_stage``, all in ``PD_AON``, so that a clear
+  works with ``VDD_SW`` off.
+
+The read window ended by cycle 12, by cycle 13 right after an AHB reset while the link guard holds the request, and by cycle 21
+with an earlier clear in flight, within the 16 and 30 cycles of the interface. When the window ends, the synchronized flag holds
+a sample taken at least five ``clk_ahb`` edges after the clearing edge. A clear in flight at an AHB reset of the minimum length
+took effect before the register block left reset, or not at all. These figures come from a unit-level simulation of the AHB
+slave, register block, pixel bridge, input stage and output stage, with random clock phases, synchronizers that resolve a late
+input either way and resets at the minimum length and shorter. It ran about a million writes without a lost overrun, a stale
+read or a deadlock. That simulation is not part of the repository. The revision 2 bench covers these cases from the ports, as
+the rows above name.

@@ -305,7 +305,7 @@ Registers
      - [0] ``POWER_ON``: request the switched domain on. [1] ``TABLES_LOADED``: see below. Reset 0.
    * - 0x08
      - ``STATUS``
-     - RO (revision 1), RW1C (revision 2)
+     - RO; in revision 2 bit 4 is W1C
      - [0] ``PIX_READY``, [1] ``SW_ON``, [2] ``CHECK_BUSY``, [3] ``POWER_FAULT``, [4] ``OVERRUN``. In revision 2 a write of 1
        to bit 4 clears ``OVERRUN``.
    * - 0x0C
@@ -337,7 +337,8 @@ Registers
      - RO
      - number of verdicts that have reached the register block since the AHB reset, modulo 2\ :sup:`32`
 
-Unused bits read 0 and writes to them are ignored. A register read returns the value at the end of the address phase.
+Unused bits read 0 and writes to them are ignored. A register read returns the value in its wait state, the first cycle of its
+data phase, which already includes a register write whose data phase ended as that cycle began.
 
 ``STATUS`` fields come from the pixel domain through synchronizers, so they are two to three ``clk_ahb`` cycles late.
 ``PIX_READY`` is 1 once the pixel domain is out of reset. ``SW_ON`` is 1 while the switched domain is on, out of reset and not
@@ -349,12 +350,11 @@ In revision 2 a pixel reset still clears ``OVERRUN``, and so does a write to ``S
 keeps running and the windows in flight keep their verdicts. A write to ``STATUS`` ends with OKAY and no wait state. Bits 3 to 0
 and a write of 0 to bit 4 have no effect. The clear travels to the pixel domain by a handshake and takes effect at one
 ``clk_pix`` edge, the clearing edge. An end mark that is left unanswered at the clearing edge or later sets ``OVERRUN`` again,
-so no overrun is lost, and the set wins over the clear at the clearing edge itself.
+so an overrun after the clearing edge is not lost, and the set wins over the clear at the clearing edge itself.
 
-Reads see the clear as follows. A register read returns the value that the register holds in the read's wait state, the first
-cycle of its data phase. Call the first ``clk_ahb`` cycle after the write's data phase cycle 1. From cycle 1 on, ``OVERRUN`` reads
-0 until the handshake is idle again, which is at most 16 ``clk_ahb`` cycles later at the specified clock periods, or 30 when an
-earlier clear is still in flight. A read pipelined directly behind the write has its wait state in cycle 1, so no read after
+Reads see the clear as follows. Call the first ``clk_ahb`` cycle after the write's data phase cycle 1. From cycle 1 on, ``OVERRUN`` reads
+0 until the handshake is idle again, at cycle 16 at the latest at the specified clock periods, or at cycle 30 when an earlier
+clear is still in flight. A read pipelined directly behind the write has its wait state in cycle 1, so no read after
 the write can return the 1 from before the clear. In that window a read returns 0 even when an end mark was left unanswered
 after the clearing edge. Once the handshake is idle, reads return the pixel domain's flag through its synchronizer again, so an
 overrun set at or after the clearing edge reads 1 from then on.
@@ -362,8 +362,9 @@ overrun set at or after the clearing edge reads 1 from then on.
 Further writes of 1 while a clear is in flight queue one more clear, which starts when the handshake is idle, so the last
 write's clear always takes effect after that write. A clear that is in flight when ``rst_ahb_n`` is asserted may or may not
 take effect, like any other register write that the reset undoes, and the handshake returns to idle. A clear that is in
-flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset, and ``OVERRUN`` is 0 after that reset
-in any case. A clear during a check (``CHECK_BUSY`` = 1) does not affect the check or its verdict.
+flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset, unless its acknowledge was seen first, and ``OVERRUN`` is 0 after that reset
+in any case. ``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check
+(``CHECK_BUSY`` = 1) does not affect the check or its verdict.
 
 ``TABLES_LOADED`` tells the pixel domain that the template and feature banks are valid. Write 1 to set it after you have loaded
 them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every accepted template
@@ -477,3 +478,6 @@ Where requests meet
      - ignored, since the input stage is still in reset; send the first beat two cycles after the release or later
    * - the check of a window starts
      - 16 cycles after its end mark, when the coarse rotation is known
+   * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4 (revision 2)
+     - cleared if the pins sampled the end mark before the write's data phase ended; sets ``OVERRUN`` again if they sampled it
+       after the read window (cycle 16, or 30 with an earlier clear in flight); in between the order is free

@@ -179,7 +179,8 @@ Units
    * - ``pmv_pixel_bridge``
      - AON
      - ``clk_pix``
-     - pixel-side ends of the handshakes with ``clk_ahb``: memory requests, configuration, status and verdicts
+     - pixel-side ends of the handshakes with ``clk_ahb``: memory requests, configuration, status, verdicts and, in revision 2,
+       the ``OVERRUN`` clear
    * - ``pmv_ahb_slave``
      - AON
      - ``clk_ahb``
@@ -392,8 +393,10 @@ commits the write until its synchronized acknowledge has fallen again. By then t
 ``clk_ahb`` edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after
 that edge is not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to
 idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear,
-at the second or third ``clk_pix`` edge after the release. The reset has already cleared the flag, and at most one end mark
-arrives a cycle, so the queue of four cannot be full yet and no overrun can be lost.
+at the third ``clk_pix`` edge after the pixel domain leaves reset. A pulse shorter than the minimum can make that answer complete
+the next round, whose own clear then comes after the handshake is idle, at the seventh edge after the release at the latest.
+The reset has already cleared the flag, and with one end mark a cycle the output stage sets ``OVERRUN`` at the seventh edge at
+the earliest, where the set wins, so no overrun can be lost.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,
 the switched domain's state, ``CHECK_BUSY``, ``POWER_FAULT`` and ``OVERRUN`` into ``clk_ahb``, each from an AON register.
@@ -581,8 +584,8 @@ The longest need is 30 ns, and 64 ns covers it with 34 ns to spare.
      - at once, asserted asynchronously
    * - a transfer in its data phase is held in OKAY wait states until the two-cycle ERROR after the release
      - one rising ``clk_ahb`` edge: 10 ns
-   * - the bridge sees the memory and configuration requests fall and drops its acknowledges, so that both handshakes are idle
-       when the slave leaves reset and no old acknowledge completes a new access
+   * - the bridge sees the memory and configuration requests (and in revision 2 the ``OVERRUN`` clear request) fall and drops
+       its acknowledges, so that the handshakes are idle when the slave leaves reset and no old acknowledge completes a new access
      - two ``clk_pix`` edges to synchronize and a third to act: 24 ns
    * - ``POWER_ON`` = 0 reaching the power controller
      - none, since the level stays after the reset

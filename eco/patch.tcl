@@ -18,6 +18,17 @@ set ::patch_registers {}
 set ::patch_rewired {}
 # Farthest that a new register may sit from an existing clock leaf's buffer, in um
 set ::patch_leaf_reach 60.0
+# A new cell takes a place where at least this share of the rows around it, over
+# this many um on each side, is fill
+set ::patch_fill_share 0.5
+set ::patch_fill_window 10.0
+# Cost of a place, in um of distance, for each routed Metal1 or Metal2 shape over it
+set ::patch_wire_cost 15.0
+# Detailed route passes, each routing again the held nets that the one before
+# met. The router's violations around held nets settled within 10 iterations
+# in the trials, so a pass before the last stops at 16.
+set ::patch_route_passes 3
+set ::patch_held_iterations 16
 
 # Register cell by its name in the RTL, as synthesis puts it ahead of the cell type
 proc register_cell {name} {
@@ -58,7 +69,7 @@ proc port {name} {
   set net [$bterm getNet]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads [$iterm getInst]
     }
   }
@@ -413,6 +424,21 @@ proc compare_stage {a b} {
   return [string compare [plain_name $a] [plain_name $b]]
 }
 
+# Hold the patch to the netlist difference: it must rewire exactly the
+# registers whose next state changes and add exactly the new registers
+proc check_patch_against_diff {folder} {
+  foreach {file made what} [list changed.txt [lsort $::patch_rewired] "registers whose next state changes" \
+      added.txt [lsort [lmap cell $::patch_registers {lindex [split [plain_name $cell] \$] 0}]] "registers added"] {
+    set handle [open $folder/$file]
+    set listed [lsort [split [string trim [read $handle]] "\n"]]
+    close $handle
+    if {$listed != $made} {
+      error "the patch's $what ($made) differ from the netlist difference ($listed)"
+    }
+    puts "ECO: [llength $made] $what, as the netlist difference lists them"
+  }
+}
+
 proc report_patch {} {
   set counts {}
   foreach cell $::patch_cells {
@@ -454,10 +480,14 @@ proc place_patch_cells {} {
 
 # Put each new cell on the fill nearest to its start place: a run of abutting
 # fill cells in one row of the aon region that is wide enough, at a site of
-# that row. Only the fill under the cell is taken out; the rest of the run
-# stays, and the gaps are filled again before routing.
+# that row, where at least half of the rows around it is fill. Only the fill
+# under the cell is taken out; the rest of the run stays, and the gaps are
+# filled again before routing. In the first trial the new cells took the
+# nearest free sites among the AHB registers, and the router moved 38 to 60
+# nets within 25 um of them to reach the new pins.
 proc legalize_patch_cells {} {
   set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set blocked [blocked_rows]
   set fills {}
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getType] == "CORE_SPACER" && [$inst getRegion] != "NULL"
@@ -472,9 +502,10 @@ proc legalize_patch_cells {} {
     set width [[$cell getMaster] getWidth]
     set best ""
     set best_distance 1e18
-    dict for {y row} $fills {
-      if {abs($y - $ay) > [dbu 200.0]} {
-        continue
+    foreach y [lsort -command [list compare_from $ay] [dict keys $fills]] {
+      set row [dict get $fills $y]
+      if {abs($y - $ay) >= $best_distance || abs($y - $ay) > [dbu 200.0]} {
+        break
       }
       set run_start -1
       set run_end -1
@@ -491,6 +522,10 @@ proc legalize_patch_cells {} {
         set place [expr {min(max($ax, $run_start), $run_end - $width)}]
         set place [expr {$run_start + (($place - $run_start) / $site_width) * $site_width}]
         set distance [expr {abs($place - $ax) + abs($y - $ay)}]
+        if {$distance >= $best_distance || [fill_share $fills $place $y $width] < $::patch_fill_share} {
+          continue
+        }
+        set distance [expr {$distance + [dbu $::patch_wire_cost] * [wired_over $blocked $place $y $width]}]
         if {$distance < $best_distance} {
           set best [list $place $y]
           set best_distance $distance
@@ -522,12 +557,173 @@ proc legalize_patch_cells {} {
   puts "ECO: [llength $::patch_cells] new cells put on fill, $removed fill cells taken out"
 }
 
+# Share of fill in the rows from one below to one above a place, over
+# patch_fill_window um on each side
+proc fill_share {fills x y width} {
+  set window [dbu $::patch_fill_window]
+  set low [expr {$x - $window}]
+  set high [expr {$x + $width + $window}]
+  set height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set covered 0
+  foreach row_y [list [expr {$y - $height}] $y [expr {$y + $height}]] {
+    if {![dict exists $fills $row_y]} {
+      continue
+    }
+    foreach fill [dict get $fills $row_y] {
+      lassign $fill fx fill_width
+      incr covered [expr {max(0, min($fx + $fill_width, $high) - max($fx, $low))}]
+    }
+  }
+  return [expr {double($covered) / (3 * ($high - $low))}]
+}
+
+# Spans of each row that a routed Metal1 or Metal2 wire, via or patch covers.
+# A new cell goes where none does, so that the router reaches its pins without
+# moving a routed net; in the first trials the router met them there.
+proc blocked_rows {} {
+  set row [lindex [[block] getRows] 0]
+  set ::row_origin [lindex [$row getOrigin] 1]
+  set ::row_height [[$row getSite] getHeight]
+  set xs {}
+  set ys {}
+  foreach cell $::patch_cells {
+    lassign [$cell getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [dbu 150.0]
+  set window [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+  set blocked {}
+  set boxes 0
+  dict for {name entry} $::kept_wires {
+    lassign $entry pins copy
+    set near 0
+    foreach pin $pins {
+      if {[llength $pin] > 1} {
+        lassign [lindex $pin 3] x y
+        if {[box_in_window [list $x $y $x $y] $window]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near && [llength $pins] < 20} {
+      continue
+    }
+    foreach box [low_wire_boxes $copy] {
+      if {[box_in_window $box $window]} {
+        set blocked [add_blocked $blocked $box]
+        incr boxes
+      }
+    }
+  }
+  dict for {name patches} $::wire_patches {
+    foreach patch $patches {
+      lassign $patch layer x0 y0 x1 y1
+      if {$layer in {Metal1 Metal2} && [box_in_window [list $x0 $y0 $x1 $y1] $window]} {
+        set blocked [add_blocked $blocked [list $x0 $y0 $x1 $y1]]
+        incr boxes
+      }
+    }
+  }
+  puts "ECO: $boxes Metal1 and Metal2 shapes of routed nets near the new cells"
+  return $blocked
+}
+
+proc box_in_window {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  return [expr {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1}]
+}
+
+proc add_blocked {blocked box} {
+  lassign $box x0 y0 x1 y1
+  set first [expr {($y0 - $::row_origin) / $::row_height}]
+  set last [expr {($y1 - 1 - $::row_origin) / $::row_height}]
+  for {set index $first} {$index <= $last} {incr index} {
+    dict lappend blocked $index [list $x0 $x1]
+  }
+  return $blocked
+}
+
+# Number of routed shapes over a place
+proc wired_over {blocked x y width} {
+  set index [expr {($y - $::row_origin) / $::row_height}]
+  if {![dict exists $blocked $index]} {
+    return 0
+  }
+  set count 0
+  foreach span [dict get $blocked $index] {
+    lassign $span x0 x1
+    if {$x0 < $x + $width && $x1 > $x} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Boxes of a wire's Metal1 and Metal2 segments and of its vias from Metal1 and
+# Metal2, each via taken as a square of the wider layer's width
+proc low_wire_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set point ""
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode <= 3} {
+      set layer [[$decoder getLayer] getName]
+      set point ""
+    } elseif {$opcode == 4 || $opcode == 5} {
+      lassign [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1] x y
+      if {$point != "" && $layer in {Metal1 Metal2}} {
+        lassign $point px py
+        lappend boxes [list [expr {min($px, $x) - 200}] [expr {min($py, $y) - 200}] [expr {max($px, $x) + 200}] \
+          [expr {max($py, $y) + 200}]]
+      }
+      set point [list $x $y]
+    } elseif {$opcode == 6 || $opcode == 7} {
+      lassign $point x y
+      set via_layer [[$decoder getLayer] getName]
+      if {$layer in {Metal1 Metal2} || $via_layer in {Metal1 Metal2}} {
+        lappend boxes [list [expr {$x - 200}] [expr {$y - 200}] [expr {$x + 200}] [expr {$y + 200}]]
+      }
+      set layer $via_layer
+    } elseif {$opcode == 12} {
+      break
+    }
+  }
+  rename $decoder ""
+  return $boxes
+}
+
+proc compare_from {origin a b} {
+  return [expr {abs($a - $origin) - abs($b - $origin)}]
+}
+
 # Widest cells first, so that they find a run before the small ones split it
 proc compare_width {a b} {
   return [expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}]
 }
 
 proc anchor_place {cell} {
+  # A gate that feeds a start register's D pin alone goes beside that register
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] == "D"
+          && [lsearch -exact $::patch_cells [[lindex $loads 0] getInst]] < 0} {
+        return [[[lindex $loads 0] getInst] getLocation]
+      }
+    }
+  }
   set xs {}
   set ys {}
   foreach iterm [$cell getITerms] {

@@ -36,8 +36,10 @@ puts [format "%-56s %9s %9s %9s" register setup hold scan_hold]
 foreach name $registers {
   set cell ""
   foreach inst [[block] getInsts] {
-    if {[string match "$name\$_*" [plain_name $inst]] && [$inst findITerm CLK] != "NULL"} {
-      set cell [plain_name $inst]
+    set plain [plain_name $inst]
+    if {[string first "\$_" $plain] == [string length $name] && [string first $name $plain] == 0
+        && [$inst findITerm CLK] != "NULL"} {
+      set cell $plain
     }
   }
   if {$cell == ""} {
@@ -49,5 +51,8 @@ foreach name $registers {
   puts [format "%-56s %9.3f %9.3f %9.3f" $name [get_property $d slack_max] [get_property $d slack_min] \
     [get_property $scd slack_min]]
 }
-report_checks -path_delay max -corner slow -through [get_pins eco1_*/*] -format full_clock_expanded -digits 3
-report_checks -path_delay min -corner fast -through [get_pins eco1_*/*] -format full_clock_expanded -digits 3
+set patch_pins [get_pins -quiet eco1_*/*]
+if {[llength $patch_pins] > 0} {
+  report_checks -path_delay max -corner slow -through $patch_pins -format full_clock_expanded -digits 3
+  report_checks -path_delay min -corner fast -through $patch_pins -format full_clock_expanded -digits 3
+}

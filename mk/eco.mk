@@ -4,20 +4,24 @@ ECO_NAME := eco1
 ECO_BUILD := $(CURDIR)/build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_DIFF := $(ECO_BUILD)/diff
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-src
 
 eco-src: $(ECO_SRC)/patched
 
-# Copy the frozen RTL and testbench and apply the change's patches to the copy
+# Copy the frozen RTL and testbenches and apply the change's patches to the copy
+ECO_COPIED := rtl tb tests/four_state
+
 $(ECO_STAMPS)/src.sha: FORCE
-	$(call input_stamp,$(RTL_FILES) $(sort $(wildcard tb/*)) $(ECO_PATCHES))
+	$(call input_stamp,$(sort $(foreach folder,$(ECO_COPIED),$(wildcard $(folder)/*))) $(ECO_PATCHES))
 
 $(ECO_SRC)/patched: $(ECO_STAMPS)/src.sha
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/four_state $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
 
@@ -32,10 +36,13 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_RESULTS)/1_synth.odb
 
-$(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/src.sha FORCE
-	$(call input_stamp,$< $(FLOW_SDC_FILES) flow/config.mk flow/synth_keep.tcl flow/synth.tcl scripts/count_cells.tcl)
+# The stamp takes the patched RTL's content, so that a change of the testbench
+# alone does not synthesize again
+$(ECO_STAMPS)/synth.sha: FORCE | $(ECO_SRC)/patched
+	$(call input_stamp,$(ECO_RTL_FILES) $(FLOW_SDC_FILES) flow/config.mk flow/synth_keep.tcl flow/synth.tcl \
+		scripts/count_cells.tcl)
 
-$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth.sha $(ECO_SRC)/patched
+$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth.sha | $(ECO_SRC)/patched
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	echo "source $(FLOW_SDC)" > $(ECO_FLOW)/synth.sdc
 	@start=$$(date +%s); \
@@ -47,16 +54,17 @@ $(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth.sha $(ECO_SRC)/patched
 
 # The change on release 1.2's routed database
 ECO_OPENROAD = env FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) REPORTS=$(ECO_FLOW)/reports THREADS=$(THREADS) \
-	REPOSITORY=$(CURDIR) ECO_START=$(FLOW_BUILD)/9_final.odb ECO_OUTPUT=eco1 openroad -no_init -no_splash -exit -threads $(THREADS)
+	REPOSITORY=$(CURDIR) ECO_START=$(FLOW_BUILD)/9_final.odb ECO_OUTPUT=eco1 ECO_DIFF=$(ECO_DIFF) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: eco-apply
 eco-apply: $(ECO_FLOW)/8_2_eco.odb
 
 $(ECO_STAMPS)/apply.sha: $(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FORCE
-	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha eco/apply.tcl eco/patch.tcl flow/eco_wires.tcl \
-		$(COMMON_TCL) $(call settings,route cts eco))
+	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha eco/apply.tcl eco/patch.tcl eco/hold_wires.tcl \
+		eco/def_patches.py flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
-$(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb
+$(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
+		$(ECO_DIFF)/changed.txt
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	@start=$$(date +%s); \
 	$(ECO_OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_apply.log; \
@@ -104,3 +112,73 @@ eco-image: $(ECO_FLOW)/9_final.odb
 
 # Cells that the change adds: its gates, clock leaves and registers
 ECO_MARKED := eco1_,u_registers.overrun_clear,u_registers.u_overrun_clear,u_pixel_bridge.overrun_clear,u_pixel_bridge.u_overrun_clear
+
+# Bench, mutants and coverage of revision 2, as CI runs them for release 1.2
+.PHONY: ci-function-eco
+ci-function-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_eco1 -j $(THREADS)
+
+# Netlist difference: the registers that the patched synthesis adds, and those
+# whose next state differs from the frozen synthesis, proved register by
+# register from matching states
+DIFF_ENV = DIFF_OUT=$(ECO_DIFF) DIFF_CELLS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	DIFF_MACROS="$(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)"
+
+.PHONY: eco-diff
+eco-diff: $(ECO_DIFF)/changed.txt
+
+$(ECO_DIFF)/changed.txt: $(SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_synth.odb eco/diff_side.tcl eco/diff.ys \
+		eco/diff_report.py
+	@mkdir -p $(ECO_DIFF)
+	$(DIFF_ENV) DIFF_SIDE=frozen DIFF_NETLIST=$(SYNTH_RESULTS)/1_2_yosys.v yosys -q -l $(ECO_DIFF)/frozen.log \
+		-c eco/diff_side.tcl
+	$(DIFF_ENV) DIFF_SIDE=patched DIFF_NETLIST=$(ECO_SYNTH_RESULTS)/1_2_yosys.v yosys -q -l $(ECO_DIFF)/patched.log \
+		-c eco/diff_side.tcl
+	cd $(ECO_DIFF) && yosys -q -l compare.log -s $(CURDIR)/eco/diff.ys
+	python3 eco/diff_report.py --frozen $(SYNTH_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+		--status $(ECO_DIFF)/status.txt --out $(ECO_DIFF) | tee $(ECO_DIFF)/report.txt
+
+# The output stage's OVERRUN priority at unit level: a set wins over a clear at
+# the same edge, which the bench cannot see at the ports, since the clearing
+# edge depends on the synchronizers. The test must fail on a stage whose clear wins.
+ECO_UNIT := $(ECO_BUILD)/unit
+
+.PHONY: eco-unit test-eco-unit
+eco-unit: eco-src
+	@mkdir -p $(ECO_UNIT)
+	iverilog -g2012 -o $(ECO_UNIT)/overrun_clear.vvp -s overrun_clear_tb eco/tests/overrun_clear_tb.sv \
+		$(ECO_SRC)/rtl/pmv_output_stage.sv
+	vvp -n $(ECO_UNIT)/overrun_clear.vvp | tee $(ECO_UNIT)/overrun_clear.log
+	@grep -q "overrun_clear_tb: PASS" $(ECO_UNIT)/overrun_clear.log
+
+test-eco-unit: eco-src
+	@mkdir -p $(ECO_UNIT)/clear_wins
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		old = re.search(r'( +)if \(end_valid && full\) begin\n +overrun <= 1.b1;\n +end else if \(overrun_clear\) begin\n +overrun <= 1.b0;\n +end\n', text); \
+		sys.exit('test-eco-unit: the priority was not found') if not old else None; \
+		pad = old.group(1); \
+		new = f'{pad}if (overrun_clear) begin\n{pad}  overrun <= 1\'b0;\n{pad}end else if (end_valid && full) begin\n{pad}  overrun <= 1\'b1;\n{pad}end\n'; \
+		open(sys.argv[2], 'w').write(text.replace(old.group(0), new))" \
+		$(ECO_SRC)/rtl/pmv_output_stage.sv $(ECO_UNIT)/clear_wins/pmv_output_stage.sv
+	iverilog -g2012 -o $(ECO_UNIT)/clear_wins/overrun_clear.vvp -s overrun_clear_tb eco/tests/overrun_clear_tb.sv \
+		$(ECO_UNIT)/clear_wins/pmv_output_stage.sv
+	@if vvp -n $(ECO_UNIT)/clear_wins/overrun_clear.vvp | tee $(ECO_UNIT)/clear_wins/overrun_clear.log \
+		| grep -q "overrun_clear_tb: PASS"; then echo "test-eco-unit: the test passed a stage whose clear wins"; exit 1; fi
+	@grep -q "FAIL: end mark at the clearing edge" $(ECO_UNIT)/clear_wins/overrun_clear.log || \
+		{ echo "test-eco-unit: the test failed without naming the clearing edge"; exit 1; }
+	@echo "test-eco-unit: the test failed on a stage whose clear wins, as it must"
+
+# The difference report and the patch's check against it must fail on bad inputs
+.PHONY: test-eco-diff
+test-eco-diff: $(ECO_DIFF)/changed.txt
+	@mkdir -p $(ECO_DIFF)/cases
+	tclsh eco/tests/patch_check.tcl $(ECO_DIFF)
+	sed 's/\.D_gate$$/.D_other/' $(ECO_DIFF)/status.txt > $(ECO_DIFF)/cases/unparsed.txt
+	@if python3 eco/diff_report.py --frozen $(SYNTH_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+		--status $(ECO_DIFF)/cases/unparsed.txt --out $(ECO_DIFF)/cases; then \
+		echo "test-eco-diff: the report passed an unparsed point"; exit 1; fi
+	grep -v "Of those cells" $(ECO_DIFF)/status.txt > $(ECO_DIFF)/cases/uncounted.txt
+	@if python3 eco/diff_report.py --frozen $(SYNTH_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+		--status $(ECO_DIFF)/cases/uncounted.txt --out $(ECO_DIFF)/cases; then \
+		echo "test-eco-diff: the report passed a status without its counts"; exit 1; fi
+	@echo "test-eco-diff: each bad input failed, as it must"
