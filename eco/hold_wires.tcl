@@ -78,8 +78,17 @@ proc hold_as_special {net wire} {
   }
   rename $decoder ""
 
-  # A held net keeps no guides, which the router would read as a route to make
+  # A held net keeps no guides, which the router would read as a route to make,
+  # and no cell pins: the router's writer crashed on the access points of cell
+  # pins on special nets (dbITerm::setAccessPoint). Its pins then stand as
+  # obstacles, as the pins of unconnected cells do.
   $net clearGuides
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins $iterm
+    $iterm disconnect
+  }
+  dict set ::held_pins [$net getName] $pins
 
   # The router's patches, which the decoder cannot give in Tcl, come from the DEF
   set tech [[ord::get_db] getTech]
@@ -111,6 +120,10 @@ proc release_special {net} {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  foreach iterm [dict get $::held_pins [$net getName]] {
+    $iterm connect $net
+  }
+  dict unset ::held_pins [$net getName]
 }
 
 # Guides of a net as plain values, and back
@@ -159,6 +172,7 @@ proc held_in_violations {report held} {
 # next pass, and only it.
 proc route_changed_nets_held {} {
   set start [clock seconds]
+  set ::held_pins {}
   read_wire_patches
   take_up_wires
   filler_placement $::flow(fill_cells)
@@ -196,7 +210,10 @@ proc route_changed_nets_held {} {
       release_special [lindex $entry 0]
     }
 
-    # Route the held nets that the router met again, from their own guides
+    # Give the held nets that the router met their wires back as ordinary
+    # routes, which the next pass may move. The start database's guides for
+    # them date from before the release's ECO rounds moved some pins, and the
+    # router takes them only for a net that is routed already (DRT-0218).
     set met [held_in_violations $report $held]
     if {[llength $met] == 0 || $pass == $::patch_route_passes} {
       break
@@ -204,7 +221,7 @@ proc route_changed_nets_held {} {
     puts "ECO: [llength $met] held nets in violations, routed again in pass [expr {$pass + 1}]: [join $met { }]"
     foreach name $met {
       lassign [dict get $held $name] net copy guides
-      odb::dbWire_destroy $copy
+      $copy attach $net
       restore_guides $net $guides
       dict unset held $name
     }
