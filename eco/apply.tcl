@@ -11,7 +11,7 @@ set_routing_layers -signal $::flow(min_signal_layer)-$::flow(max_signal_layer)
 
 # Keep every routed wire, so that only the changed nets are routed again
 source [file join $::flow_dir eco_wires.tcl]
-source [file join $::env(REPOSITORY) eco hold_wires.tcl]
+source [file join $::env(REPOSITORY) eco def_patches.tcl]
 keep_routed_wires
 
 # Note where every start cell stands
@@ -93,25 +93,27 @@ repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
 release_start_cells
 check_start_cells
 
-# Route the changed nets with every other routed net held as it was
-route_changed_nets_held
+# Route the changed nets with every other routed wire put back as it was
+route_changed_nets {}
 
 # Repair the antennas of the new routes on the detailed routes, as the
-# release's ECO rounds do, and route the nets that get a diode with every other
-# net held
+# release's ECO rounds do
 for {set pass 1} {$pass <= $::flow(eco_antenna_passes)} {incr pass} {
   set violations [check_antennas]
   if {$violations == 0} {
     break
   }
   puts "ECO: $violations antenna nets on the new routes, repair pass $pass"
-  keep_routed_wires
   remove_fillers
   hold_start_cells
   repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
   release_start_cells
   check_start_cells
-  route_changed_nets_held
+  filler_placement $::flow(fill_cells)
+  join_new_cells_to_regions
+  connect_supplies
+  detailed_route -output_drc $::env(REPORTS)/eco1_antenna_drc.rpt -or_seed 1 \
+    -droute_end_iter $::flow(route_iterations) -drc_report_iter_step 10 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS)/antennas_eco1.rpt
 save_stage 8_2_eco

@@ -24,11 +24,6 @@ set ::patch_fill_share 0.5
 set ::patch_fill_window 10.0
 # Cost of a place, in um of distance, for each routed Metal1 or Metal2 shape over it
 set ::patch_wire_cost 15.0
-# Detailed route passes, each routing again the held nets that the one before
-# met. The router's violations around held nets settled within 10 iterations
-# in the trials, so a pass before the last stops at 16.
-set ::patch_route_passes 3
-set ::patch_held_iterations 16
 
 # Register cell by its name in the RTL, as synthesis puts it ahead of the cell type
 proc register_cell {name} {
@@ -249,6 +244,8 @@ proc move_output {cell net} {
 # nearby, on a net with room under the fanout limit of 8. The registers of each
 # clock share one clock leaf: an existing one with room for all of them, or
 # else a new leaf buffer beside the nearest leaf, on that leaf's own parent net.
+# They share one reset net and one scan enable net too where one has room for
+# all, so that the change touches as few routed nets as it can.
 proc connect_patch_registers {} {
   foreach prefixes {{u_registers. u_ahb_slave.} {u_pixel_bridge. u_output_stage.}} {
     set cells {}
@@ -258,10 +255,16 @@ proc connect_patch_registers {} {
       }
     }
     set leaf [clock_leaf_for $cells $prefixes]
+    foreach pin {RESET_B SCE} {
+      dict set shared $pin [nearest_free_net [lindex $cells 0] $pin $prefixes [llength $cells] 0]
+    }
     foreach cell $cells {
       [$cell findITerm CLK] connect $leaf
       foreach pin {RESET_B SCE} {
-        set net [nearest_free_net $cell $pin $prefixes 1]
+        set net [dict get $shared $pin]
+        if {$net == ""} {
+          set net [nearest_free_net $cell $pin $prefixes 1]
+        }
         [$cell findITerm $pin] connect $net
         puts "ECO: [plain_name $cell] $pin on [$net getName], now [input_count $net] loads"
       }
@@ -312,8 +315,8 @@ proc input_count {net} {
 }
 
 # Nearest net on a pin of the clock's registers that has room for more loads.
-# With room 0 any such net will do.
-proc nearest_free_net {cell pin prefixes room} {
+# With room 0 any such net will do. Without a net, fail unless required is 0.
+proc nearest_free_net {cell pin prefixes room {required 1}} {
   lassign [$cell getLocation] x y
   set best ""
   set best_distance 1e18
@@ -342,7 +345,7 @@ proc nearest_free_net {cell pin prefixes room} {
       set best_distance $distance
     }
   }
-  if {$best == "" && $pin != "CLK"} {
+  if {$best == "" && $pin != "CLK" && $required} {
     error "no $pin net with room near [plain_name $cell]"
   }
   return $best

@@ -60,7 +60,7 @@ ECO_OPENROAD = env FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) REPORTS=$(ECO_FLO
 eco-apply: $(ECO_FLOW)/8_2_eco.odb
 
 $(ECO_STAMPS)/apply.sha: $(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FORCE
-	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha eco/apply.tcl eco/patch.tcl eco/hold_wires.tcl \
+	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha eco/apply.tcl eco/patch.tcl eco/def_patches.tcl \
 		eco/def_patches.py flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
 $(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
