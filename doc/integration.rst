@@ -10,6 +10,12 @@ give what you need to place the block on the chip and the board.
 Figures marked "release run 6" are measured on the routed database of the sixth pass (see the run record "Sixth pass"), built
 at commit a921593, and on the views and reports that ``make release`` writes from it.
 
+Revision 2 (``ID`` = 0x504D5602) is an engineering change on that database, with the same outline, pins, pin order, taps and
+placement; only 46 cells are added in free sites of the always-on rows along the north edge, and 113 nets are routed again (see
+the run record "Revision 2 on release 1.2"). Its views come from ``make eco-views`` in ``build/eco1/views``. Everything in these
+notes holds for it as measured on release run 6, except the two scan chains that it lengthens (see Scan) and the figures that
+its own sign-off gives, which the README lists.
+
 Outline and orientation
 -----------------------
 
@@ -453,7 +459,7 @@ lies within one power domain and one clock. The lengths are traced in the final 
      - Clock
      - Path
    * - 0
-     - 390
+     - 390 (revision 2: 394)
      - ``PD_AON``
      - ``clk_ahb``
      - AHB slave and registers, with the ``clk_ahb`` ends of the crossings
@@ -463,7 +469,7 @@ lies within one power domain and one clock. The lengths are traced in the final 
      - ``clk_pix``
      - input stage, histogram, output stage, pixel bridge
    * - 2
-     - 887
+     - 887 (revision 2: 890)
      - ``PD_AON``
      - ``clk_pix``
      - as chain 1, and the power controller

@@ -134,18 +134,19 @@ proc register {name type net_name d} {
 }
 
 proc make_patch {} {
-  # Write to STATUS, decoded from the address phase as the slave decodes a refusal
+  # Write to STATUS (offset 0x08, haddr[3] alone set), decoded from the address
+  # phase as the slave decodes a refusal
   set zero_high [gate sg13g2_nor4_1 status_write_zero_high [list A [port ahb_haddr\[15\]] B [port ahb_haddr\[14\]] \
     C [port ahb_haddr\[13\]] D [port ahb_haddr\[12\]]]]
   set zero_middle [gate sg13g2_nor4_1 status_write_zero_middle [list A [port ahb_haddr\[11\]] B [port ahb_haddr\[10\]] \
     C [port ahb_haddr\[9\]] D [port ahb_haddr\[8\]]]]
   set zero_low [gate sg13g2_nor4_1 status_write_zero_low [list A [port ahb_haddr\[7\]] B [port ahb_haddr\[6\]] \
     C [port ahb_haddr\[5\]] D [port ahb_haddr\[4\]]]]
-  set zero_word [gate sg13g2_nor4_1 status_write_zero_word [list A [port ahb_haddr\[3\]] B [port ahb_haddr\[1\]] \
+  set zero_word [gate sg13g2_nor4_1 status_write_zero_word [list A [port ahb_haddr\[2\]] B [port ahb_haddr\[1\]] \
     C [port ahb_haddr\[0\]] D [port ahb_hsize\[2\]]]]
   set size_word [gate sg13g2_nor2b_1 status_write_size [list A [port ahb_hsize\[0\]] B_N [port ahb_hsize\[1\]]]]
   set zeros [gate sg13g2_and4_1 status_write_zeros [list A $zero_high B $zero_middle C $zero_low D $zero_word]]
-  set transfer [gate sg13g2_and4_1 status_write_transfer [list A [port ahb_haddr\[2\]] B [port ahb_hsel] \
+  set transfer [gate sg13g2_and4_1 status_write_transfer [list A [port ahb_haddr\[3\]] B [port ahb_hsel] \
     C [port ahb_hready] D [port ahb_htrans\[1\]]]]
   set ready [gate sg13g2_and3_1 status_write_ready [list A [port ahb_hwrite] B [q u_ahb_slave.ahb_hreadyout] \
     C $size_word]]
