@@ -5,7 +5,7 @@ Revision 2 makes ``STATUS.OVERRUN`` write-one-to-clear and reads ``ID`` as 0x504
 1.2's routed database: the RTL and the testbenches change as patches in ``eco/`` that make applies to a copy, and the layout
 changes by a scripted stage (``eco/apply.tcl``) on ``build/flow/9_final.odb``, with no new floorplan, placement or clock tree.
 Release 1.2 itself is built and signed off as before. The record covers the trials of the stage, which ran from the commits
-990c665 to b61c158 on release 1.2's database of release run 6, and the sign-off of the last one (run e1f, commit b61c158).
+990c665 to eca3021 on release 1.2's database of release run 6, and the sign-off of the last one, trial g at commit eca3021.
 
 Netlist difference
 ------------------
@@ -83,7 +83,8 @@ neighbourhood is at least half fill, with 15 um of distance added for each route
 the fill under a new cell is taken out (96 fill cells), no start cell is moved, and the stage stops if one is. Global routing
 runs incrementally for the changed nets, diodes would go on any changed net whose global route comes within 60% of the antenna
 ratio (none did), and the detailed router routes the 60 changed and 46 new nets with every other routed wire put back as it was
-(the release's ECO method, ``flow/eco_wires.tcl``).
+(the release's ECO method, ``flow/eco_wires.tcl``). Trial g moved ``_02315_``, ``_02767_``, ``ahb_switched_on``,
+``register_write_data[9]``, ``u_histogram.bin_count[24][13]`` and ``u_registers.verdict_count[20]``.
 
 .. list-table:: Trials of the stage on release 1.2's database
    :header-rows: 1
@@ -134,10 +135,10 @@ ratio (none did), and the detailed router routes the 60 changed and 46 new nets 
      - 0 violations
    * - g
      - the ``STATUS`` write decoded from ``ahb_haddr[3]``, not ``[2]`` (see below)
-     - GCHANGED
-     - GNEIGHBOURS
-     - GREROUTED
-     - GROUTER
+     - 60
+     - 6
+     - 112
+     - 0 violations
 
 The neighbours that the router moves lie within 25 um of the new cells, where it reaches their pins.
 
@@ -166,7 +167,7 @@ repeats sign-off's worst slacks exactly.
 
    * - Figure
      - Release 1.2
-     - Revision 2 (trial f)
+     - Revision 2 (trial g)
    * - worst setup, slow corner
      - +0.163 ns
      - +0.163 ns
@@ -175,7 +176,7 @@ repeats sign-off's worst slacks exactly.
      - +0.050 ns
    * - worst setup at the changed and new registers
      - +0.741 ns (``ahb_hreadyout``)
-     - +0.678 ns (``read_wait``)
+     - +0.686 ns (``read_wait``)
    * - worst hold at the changed and new registers, scan paths included
      - +0.161 ns
      - +0.161 ns
@@ -185,12 +186,88 @@ No timing repair was needed, so none ran.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/wrasse_pmv_eco1.toml --record`` on trial g (commit eca3021), in ``func``, ``func_off`` and ``shift`` at
+the slow, typical and fast corners, with release 1.2's final database as the start of ``frozen``::
+
+    PASS  frozen       4 of 4 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 533 s
+    PASS  bench        16 of 16 items passed, 659 s
+    PASS  gatesim      24 of 24 items passed, 1188 s
+    PASS  rtl          6 of 6 items passed, 1242 s
+    PASS  mutants      2 of 2 items passed, 1438 s
+    PASS  drc          3 of 3 items passed, 2626 s
+    SIGNOFF PASS wrasse_pmv_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2 (run 6)
+     - Revision 2 (trial g)
+   * - cells added, moved, removed, resized; nets rerouted
+     - the start
+     - 46, 0, 0, 0; 112 (goals at most 60, 0 and 120)
+   * - setup, func and func_off, slow
+     - +0.163 ns
+     - +0.163 ns
+   * - setup, shift, slow
+     - +3.386 ns
+     - +3.079 ns
+   * - hold, worst mode and corner
+     - +0.050 ns
+     - +0.050 ns
+   * - power, workload, typical
+     - 116.95 mW
+     - 117.06 mW
+   * - static drop, worst rail
+     - 0.74%
+     - 0.74%
+   * - utilization
+     - 51.63%
+     - 51.66%
+   * - wire length
+     - 3,218,248 um
+     - 3,229,675 um
+   * - mutants, over all and in control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - DRC, LVS, antenna, router
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+
+The setup slack of ``shift`` fell by 0.31 ns and stays 3 ns clear. The ``clk_ahb`` chain now runs through the four new
+registers, whose clock leaf is a new buffer. The release bars, ``signoff run --release`` as a run of its own, RELEASE_BARS
 
 Own checks on the change's database (``make eco-own-checks``)
 --------------------------------------------------------------
 
-OWN_CHECKS_RESULT
+``make eco-own-checks`` runs the release's own checks with every input and output folder moved to the change (the patched
+RTL, its final database, netlist and GDS, and ``build/eco1``), and passed::
+
+    scan chain 0: 394 flops, PD_AON on clk_ahb
+    scan chain 2: 890 flops, PD_AON on clk_pix
+    scan shift PASS
+    four_state: PASS reset            (RTL and final netlist)
+    four_state: PASS powered_off
+    four_state: PASS rail_cut
+    check_regions: PASS
+    check_utilization: PASS
+    check_tm2_spacing: PASS
+    report_antenna: 2 gates flagged in 16 items, 0 above 220
+    SRAM clock lead at the slow corner: min 0.104  mean 0.204  max 0.352 ns
+    eco-own-checks: PASS
+
+The four-state bench expects revision 2's ``ID`` through ``eco/four_state.patch``. ``make eco-views eco-check-views`` wrote
+every hand-off view of the change into ``build/eco1/views`` and read each back: ``check-views: PASS, every view matches the
+database``, with the Liberty arcs within 0.0001 ns of flat timing. ``make eco-unit`` and ``make test-eco-unit`` (in CI) show the
+output stage's set winning at the clearing edge and failing on a stage whose clear wins, the one fault that the revision 2
+bench cannot see at the ports.
+
+A clean clone at b61c158 (trial f) with an empty build folder rebuilt release 1.2's stages to a netlist and DEF equal to
+release run 6's byte for byte, and then the change to a netlist and DEF equal to the working build's trial f byte for byte,
+at 8 threads. Trial g was not rebuilt in a clean clone, and ``make signoff`` did not run from one clean checkout end to end in
+this record: release 1.2's sign-off stands from release run 6 on the same netlist and layout.
 
 Picture
 -------

@@ -11,6 +11,13 @@ and the release bars that followed (`signoff run --release`) gave `SIGNOFF PASS 
 `runs/sixth_pass.rst`). Every stage of that run, synthesis included, ran at that commit at 8 threads. Release 1.2 is that
 commit's database and views, and the table under Releases lists every release.
 
+Revision 2 makes `STATUS.OVERRUN` write-one-to-clear and reads `ID` as 0x504D5602. It is an engineering change on release
+1.2's routed database (`eco/`, `mk/eco.mk`, record `runs/revision_2.rst`): the RTL and testbench changes are patches that make
+applies to a copy, and a scripted stage adds 46 cells on free sites of the always-on rows, moves no start cell and routes 112
+nets, with every other wire kept. Its sign-off configuration is `signoff/wrasse_pmv_eco1.toml`. At commit eca3021 the recorded sign-off gave `SIGNOFF PASS
+wrasse_pmv_eco1: 30 passed`, with 46 cells added, 0 moved and 112 nets rerouted against goals of at most 60, 0 and 120, and every
+own check and the view check passed on the change's database. RELEASE_13_STATUS
+
 ![routed layout, release run 6](runs/images/sixth_pass.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
@@ -70,6 +77,32 @@ at global route (-1.326 ns). a185871 registers each reduction tree leaf's select
 and the outputs cycle for cycle; bench, coverage and mutants pass, and the review of each change is in `doc/design_review.rst`
 (T1 to T6).
 
+### Revision 2
+
+Every figure is from the sign-off of revision 2's trial g at eca3021 (`build/signoff/wrasse_pmv_eco1`, figures in
+`runs/signoff.csv` under `wrasse_pmv_eco1`), unless it names another run. Targets not listed are those of release 1.2 above
+and hold as measured there, since the outline, pins, placement and clock trees are release 1.2's.
+
+| Target | Specification or goal | Measured | Run, commit | State |
+|---|---|---|---|---|
+| function of revision 2 | STATUS.OVERRUN write-one-to-clear, ID 0x504D5602 | bench 12 of 12 runs with the revision 2 checks (16 items), gate level 24 of 24, equiv and rtl pass; unit test of the set at the clearing edge | trial g, eca3021 | closed |
+| netlist difference | the patch makes exactly the change | 9 registers change, 7 are added (`make eco-diff`), and the stage checks its patch against both lists | trial g, eca3021 | closed |
+| cells added | at most 60 | 46 | trial g, eca3021 | closed |
+| cells moved | 0 | 0, none removed or resized | trial g, eca3021 | closed |
+| nets rerouted | at most 120 | 112 (46 new, 60 changed, 6 neighbours) | trial g, eca3021 | closed |
+| frozen pins, pin order, outline, placement | no change | 0 changes each | trial g, eca3021 | closed |
+| setup, every mode, slow corner | 0 ns | +0.163 ns func and func_off, +3.079 ns shift | trial g, eca3021 | closed |
+| hold, every mode and corner | 0 ns | +0.050 ns | trial g, eca3021 | closed |
+| coverage, mutants | 90%; 85% over all, 70% in control | 100% and 100%; 96.7% (29 of 30), 90% (18 of 20) | trial g, eca3021 | closed |
+| DRC, LVS, antenna, router | 0, clean, 0, clean | 0, clean, 0, 0 | trial g, eca3021 | closed |
+| static IR drop per rail | 1.6% | 0.74% worst rail | trial g, eca3021 | closed |
+| utilization | 52% | 51.66% | trial g, eca3021 | closed |
+| own checks on the change | pass | `make eco-own-checks` PASS: scan shift through 8 chains (394 and 890 registers in chains 0 and 2), four-state RTL and netlist, powered-off with the rail cut, regions, utilization, TM2.bR, IR, antenna (2 gates at 200.9 and 201.2), clock report (SRAM lead 0.104 to 0.352 ns) | trial g, eca3021 | closed |
+| hand-off views | read back within 0.010 ns | `make eco-check-views` PASS, largest Liberty difference 0.0001 ns | trial g, eca3021 | closed |
+| power, workload, typical corner | (report) | 117.06 mW | trial g, eca3021 | reported |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; rebuilt, levels, faults and record not applicable | trial g, eca3021 | closed |
+| release bars | SIGNOFF PASS with `--release` | RELEASE_BARS_ROW | trial g, eca3021 | RELEASE_BARS_STATE |
+
 ## Releases
 
 A release is the database and hand-off views that one commit gives in a release run (`make release` from that commit). The
@@ -80,6 +113,7 @@ repository has no tags, so you find a release by its commit in the table below. 
 |---|---|---|---|
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
+RELEASE_13_ROW
 
 ## Tools
 
@@ -94,12 +128,15 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make signoff       # the whole sign-off on the final layout, then the own checks below
     make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
     make views         # GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
-    make release       # recorded sign-off and own checks, views, view check, then signoff --release
+    make release       # recorded sign-off and own checks, views, view check, then signoff --release, for both revisions
+    make eco-final eco-gds    # revision 2: patched copy, its synthesis, the netlist difference and the change in build/eco1
+    make eco-own-checks eco-views eco-check-views eco-timing eco-image   # the same checks and views on the change
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
-`make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the flow through global
-placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early` on the placed
-database. Make `build/` a link to a
+`make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage` and the same for revision 2
+(`signoff/wrasse_pmv_eco1.toml` on the patched copy), the unit test of revision 2's output stage with its failing mutant, the
+flow through global placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early`
+on the placed database. Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
 changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
 (`flow/eco.tcl`, `make eco`) is part of the chain and runs two rounds: on the extracted routes each round leads any SRAM clock
@@ -145,5 +182,18 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   independent model.
 - The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`; tried again with
   OpenROAD 26Q2 in the sixth pass), so the flow builds the domains from its own regions.
+
+Revision 2, open and noticed, none of them a sign-off item:
+- The bench cannot see at the ports that an end mark at the clearing edge wins over the clear, because that edge depends on
+  the synchronizers; a fault that lets the clear win passes all twelve runs. `make eco-unit` tests the output stage at unit
+  level and `make test-eco-unit` shows it failing on that fault, both in CI.
+- Holding every unchanged net as special wiring while the changed nets are routed (trial d in `runs/revision_2.rst`) did not
+  work with the installed router: it crashed writing access points for pins on special nets (`dbITerm::setAccessPoint`), and a
+  second pass refused the start database's guides of the nets that it met (DRT-0218). The stage keeps the release's method, in
+  which the router moved 6 unchanged nets next to the new cells.
+- `make signoff` did not run end to end from one clean checkout: a clean clone rebuilt release 1.2 byte for byte and the change
+  at trial f byte for byte, and trial g's sign-off ran on the working build (`runs/revision_2.rst`).
+- In the interface, an end mark left unanswered between the write's data phase and the end of the read window may or may not
+  be cleared; the order is free there, as for the other crossings.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -13,3 +13,5 @@
 | fifth-pass, release run 5 | a14a0ce to 78cdad0 (global route to GDS), 78cdad0 (`make release`) | GDS, whole `signoff run --record`, own checks with the stricter antenna report, views and their check, `signoff run --release` | +0.153 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates above 220 | 46,871 cells, 51.63%, die 2,925.72 x 1,462.86 um | [fifth_pass.rst](fifth_pass.rst) |
 | sixth-pass, run 6a | 8cb54e9 (every stage, from an empty build folder) | GDS, whole `signoff run --record`, own checks; stopped in the view check | +0.164 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean; 1 antenna net (200.37), SIGNOFF FAIL on antenna | 46,881 cells, 51.63% | [sixth_pass.rst](sixth_pass.rst) |
 | sixth-pass, release run 6 | a921593 (every stage and `make release`, from an empty build folder) | GDS, whole `signoff run --record`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates above 220 | 46,883 cells, 51.63%, die 2,925.72 x 1,462.86 um | [sixth_pass.rst](sixth_pass.rst) |
+| revision-2, trials a to f | 990c665 to b61c158, on release run 6's database | the change's stage: patch, placement on fill, routing of the changed nets, GDS; frozen figures by `signoff --only frozen` | +0.130 to +0.163 (func, slow, own extraction) | met | 0 | +0.050 worst | none | router clean in every trial; 1 to 3 antenna nets in trials b and c, repaired | 46 cells added, 0 moved; 152, 171, 164, none, 123 and 113 nets rerouted | [revision_2.rst](revision_2.rst) |
+| revision-2, trial f sign-off | b61c158 | whole `signoff run` of `wrasse_pmv_eco1`, stopped in DRC | +0.163 | met | 0 | +0.050 worst | none | equiv, rtl and gatesim FAIL on the STATUS write decode | 46 cells added, 113 nets rerouted | [revision_2.rst](revision_2.rst) |
