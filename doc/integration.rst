@@ -11,7 +11,7 @@ Figures marked "release run 6" are measured on the routed database of the sixth 
 at commit a921593, and on the views and reports that ``make release`` writes from it.
 
 Revision 2 (``ID`` = 0x504D5602) is an engineering change on that database, with the same outline, pins, pin order, taps and
-placement; only 46 cells are added in free sites of the always-on rows along the north edge, and 113 nets are routed again (see
+placement; only 46 cells are added in free sites of the always-on rows along the north edge, and 112 nets are routed again (see
 the run record "Revision 2 on release 1.2"). Its views come from ``make eco-views`` in ``build/eco1/views``. Everything in these
 notes holds for it as measured on release run 6, except the two scan chains that it lengthens (see Scan) and the figures that
 its own sign-off gives, which the README lists.

@@ -2,7 +2,7 @@ Release 1.3
 ===========
 
 Release 1.3 of Wrasse-PMV is revision 2: the database and hand-off views of the engineering change on release 1.2 (the run
-record "Revision 2 on release 1.2"), at commit RELEASE_COMMIT. Its recorded sign-off,
+record "Revision 2 on release 1.2"), at commit eca3021. Its recorded sign-off,
 ``signoff run signoff/wrasse_pmv_eco1.toml --record``, ended as follows::
 
     PASS  drc          3 of 3 items passed, 2626 s

@@ -237,7 +237,13 @@ the slow, typical and fast corners, with release 1.2's final database as the sta
      - 0, clean, 0, 0
 
 The setup slack of ``shift`` fell by 0.31 ns and stays 3 ns clear. The ``clk_ahb`` chain now runs through the four new
-registers, whose clock leaf is a new buffer. The release bars, ``signoff run --release`` as a run of its own, RELEASE_BARS
+registers, whose clock leaf is a new buffer. The release bars, ``signoff run --release`` as a run of its own, then gave::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wrasse_pmv_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+so release 1.3 is trial g's database and views at eca3021.
 
 Own checks on the change's database (``make eco-own-checks``)
 --------------------------------------------------------------

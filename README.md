@@ -13,10 +13,11 @@ commit's database and views, and the table under Releases lists every release.
 
 Revision 2 makes `STATUS.OVERRUN` write-one-to-clear and reads `ID` as 0x504D5602. It is an engineering change on release
 1.2's routed database (`eco/`, `mk/eco.mk`, record `runs/revision_2.rst`): the RTL and testbench changes are patches that make
-applies to a copy, and a scripted stage adds 46 cells on free sites of the always-on rows, moves no start cell and routes 112
-nets, with every other wire kept. Its sign-off configuration is `signoff/wrasse_pmv_eco1.toml`. At commit eca3021 the recorded sign-off gave `SIGNOFF PASS
+applies to a copy, and a scripted stage adds 46 cells on free sites of the always-on rows, moves no start cell and routes the
+106 nets that it adds or changes, with every other wire kept; the router moved 6 more, so 112 nets are rerouted. Its sign-off configuration is `signoff/wrasse_pmv_eco1.toml`. At commit eca3021 the recorded sign-off gave `SIGNOFF PASS
 wrasse_pmv_eco1: 30 passed`, with 46 cells added, 0 moved and 112 nets rerouted against goals of at most 60, 0 and 120, and every
-own check and the view check passed on the change's database. RELEASE_13_STATUS
+own check and the view check passed on the change's database. The release bars that followed (`signoff run --release`, a run of its own) gave `SIGNOFF PASS
+wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's database and views at eca3021.
 
 ![routed layout, release run 6](runs/images/sixth_pass.png)
 
@@ -101,7 +102,7 @@ and hold as measured there, since the outline, pins, placement and clock trees a
 | hand-off views | read back within 0.010 ns | `make eco-check-views` PASS, largest Liberty difference 0.0001 ns | trial g, eca3021 | closed |
 | power, workload, typical corner | (report) | 117.06 mW | trial g, eca3021 | reported |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; rebuilt, levels, faults and record not applicable | trial g, eca3021 | closed |
-| release bars | SIGNOFF PASS with `--release` | RELEASE_BARS_ROW | trial g, eca3021 | RELEASE_BARS_STATE |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 groups, record 20 of 20 | trial g, eca3021 | closed |
 
 ## Releases
 
@@ -113,7 +114,7 @@ repository has no tags, so you find a release by its commit in the table below. 
 |---|---|---|---|
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
-RELEASE_13_ROW
+| 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. |
 
 ## Tools
 

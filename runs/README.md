@@ -15,3 +15,4 @@
 | sixth-pass, release run 6 | a921593 (every stage and `make release`, from an empty build folder) | GDS, whole `signoff run --record`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates above 220 | 46,883 cells, 51.63%, die 2,925.72 x 1,462.86 um | [sixth_pass.rst](sixth_pass.rst) |
 | revision-2, trials a to f | 990c665 to b61c158, on release run 6's database | the change's stage: patch, placement on fill, routing of the changed nets, GDS; frozen figures by `signoff --only frozen` | +0.130 to +0.163 (func, slow, own extraction) | met | 0 | +0.050 worst | none | router clean in every trial; 1 to 3 antenna nets in trials b and c, repaired | 46 cells added, 0 moved; 152, 171, 164, none, 123 and 113 nets rerouted | [revision_2.rst](revision_2.rst) |
 | revision-2, trial f sign-off | b61c158 | whole `signoff run` of `wrasse_pmv_eco1`, stopped in DRC | +0.163 | met | 0 | +0.050 worst | none | equiv, rtl and gatesim FAIL on the STATUS write decode | 46 cells added, 113 nets rerouted | [revision_2.rst](revision_2.rst) |
+| revision-2, trial g, release 1.3 | eca3021 | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco1`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 30 groups, release bars 31 | 46 cells added, 0 moved, 112 nets rerouted, 51.66% | [revision_2.rst](revision_2.rst) |
