@@ -139,8 +139,36 @@ ratio (none did), and the detailed router routes the 60 changed and 46 new nets 
      - 6
      - 112
      - 0 violations
+   * - h
+     - trial d's holding, in a session read from the DEF with the held nets' pins kept (a trial, not adopted)
+     - 60
+     - 8 met
+     - none
+     - no crash; 11 to 12 violations from the first iteration to the 37th, where it was stopped
 
 The neighbours that the router moves lie within 25 um of the new cells, where it reaches their pins.
+
+Trial h (a scratch build from trial g's inputs) tried the holding of trial d once more in the form that ``signoff help
+closing`` (ECOs) gives for it: a session read from the DEF (``read_lef`` and
+``read_def``), not from the database, every unchanged net (45,966) turned into special wiring of its shapes with its pins
+kept, a global route of the 106 nets left without a wire, and a detailed route. ``eco/trials/held_from_def.sh`` runs it; it is
+not part of the flow. The session from the DEF did not crash where trial d's did (the access points of pins on special nets),
+but the router stayed at 11 to 12 violations from its first iteration to its 37th, where it was stopped. Every violation is a
+changed net against a held one, at eight held nets::
+
+    Short          ahb_switched_on            eco1_clear_write_out                 Metal2
+    Short          _02767_                    net23988                             Metal2
+    Short          verdict_count[20]          eco1_clock_leaf_u_pixel_bridge_out   Metal2
+    Metal Spacing  net20365                   eco1_u_ahb_slave_ahb_hrdata_1_next_out  Metal2
+    Metal Spacing  _02312_                    net20259                             Metal2
+    Metal Spacing  _05705_                    u_output_stage.count[2]              Metal2
+    Metal Spacing  config_hold[32]            u_registers.score_min[8]             Metal2
+    Metal Spacing  ahb_haddr[7]               net20264                             Metal2
+
+The shorts are at pins of new cells that a held Metal2 wire passes over, and the spacing faults where a changed net reaches a
+pin between held wires. To finish, the router must move these eight nets, two more than the six that the kept-wire method
+moves, so holding gains nothing with the new cells where they stand; the cause is the place of those cells, which the stage
+already keeps away from routed Metal1 and Metal2 where the region gives room. The stage keeps the kept-wire method.
 
 The first whole sign-off of the change, on trial f (commit b61c158), failed ``equiv``, ``rtl`` and ``gatesim``::
 

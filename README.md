@@ -126,7 +126,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 
     make ci            # the test command that CI runs
     make final gds     # synthesis to the routed database, the ECO, netlist and GDS in build/flow
-    make signoff       # the whole sign-off on the final layout, then the own checks below
+    make signoff       # the whole sign-off of both revisions side by side, with the own checks below beside them
     make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
     make views         # GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
     make release       # recorded sign-off and own checks, views, view check, then signoff --release, for both revisions
@@ -147,9 +147,13 @@ that the nets it makes are timed with a wire. After routing, it repairs the ante
 those nets again, at most three passes. It keeps every routed wire that it does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
 misreads (`runs/third_pass.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
-reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`.
+reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The two sign-off runs (release
+1.2 and revision 2) read only the built layouts and write only their own folders, so `make signoff` runs them side by side at
+`SIGNOFF_JOBS` threads each (7, so that two fill 15 cores), with their output in `build/signoff/NAME.log`, while the own checks
+of both databases run one after another beside them; `make release` adds the views and their checks beside them and then runs
+the release bars of both side by side, once both recorded runs have written `runs/signoff.csv`.
 
-Own checks that `make signoff` runs after the command: `scan-shift` (every chain of the final netlist shifted through,
+Own checks that `make signoff` runs beside the command: `scan-shift` (every chain of the final netlist shifted through,
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
 rail cut of review finding R3), `check-regions-final` (R9), `check-utilization` (52%), `check-tm2` (TM2.bR on the GDS),
 `report-ir` (drop per rail with its taps, a report, since sign-off judges the drop), `report-antenna` (the kit's antenna deck
@@ -188,10 +192,11 @@ Revision 2, open and noticed, none of them a sign-off item:
 - The bench cannot see at the ports that an end mark at the clearing edge wins over the clear, because that edge depends on
   the synchronizers; a fault that lets the clear win passes all twelve runs. `make eco-unit` tests the output stage at unit
   level and `make test-eco-unit` shows it failing on that fault, both in CI.
-- Holding every unchanged net as special wiring while the changed nets are routed (trial d in `runs/revision_2.rst`) did not
-  work with the installed router: it crashed writing access points for pins on special nets (`dbITerm::setAccessPoint`), and a
-  second pass refused the start database's guides of the nets that it met (DRT-0218). The stage keeps the release's method, in
-  which the router moved 6 unchanged nets next to the new cells.
+- Holding every unchanged net as special wiring while the changed nets are routed did not work: in the database session
+  (trial d in `runs/revision_2.rst`) the router crashed writing access points for pins on special nets
+  (`dbITerm::setAccessPoint`) and a second pass refused the start database's guides (DRT-0218); in a session read from the
+  DEF (trial h) it ran but stayed at 11 violations, each a changed net against one of eight held nets at the new cells' pins,
+  so it would have to move more nets than the stage's kept-wire method, which moves 6 unchanged nets next to the new cells.
 - `make signoff` did not run end to end from one clean checkout: a clean clone rebuilt release 1.2 byte for byte and the change
   at trial f byte for byte, and trial g's sign-off ran on the working build (`runs/revision_2.rst`).
 - In the interface, an end mark left unanswered between the write's data phase and the end of the read window may or may not
