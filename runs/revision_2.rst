@@ -144,7 +144,7 @@ ratio (none did), and the detailed router routes the 60 changed and 46 new nets 
      - 60
      - 8 met
      - none
-     - no crash; 11 to 12 violations from the first iteration to the 37th, where it was stopped
+     - no crash; 11 violations left after all 64 iterations (2,206 s at 4 threads)
 
 The neighbours that the router moves lie within 25 um of the new cells, where it reaches their pins.
 
@@ -153,8 +153,8 @@ closing`` (ECOs) gives for it: a session read from the DEF (``read_lef`` and
 ``read_def``), not from the database, every unchanged net (45,966) turned into special wiring of its shapes with its pins
 kept, a global route of the 106 nets left without a wire, and a detailed route. ``eco/trials/held_from_def.sh`` runs it; it is
 not part of the flow. The session from the DEF did not crash where trial d's did (the access points of pins on special nets),
-but the router stayed at 11 to 12 violations from its first iteration to its 37th, where it was stopped. Every violation is a
-changed net against a held one, at eight held nets::
+but the router stayed at 11 to 12 violations from its first iteration and ended its 64 iterations with 11 (2,206 s at 4
+threads). Every violation is a changed net against a held one, at eight held nets::
 
     Short          ahb_switched_on            eco1_clear_write_out                 Metal2
     Short          _02767_                    net23988                             Metal2
