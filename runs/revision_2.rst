@@ -300,8 +300,42 @@ bench cannot see at the ports.
 
 A clean clone at b61c158 (trial f) with an empty build folder rebuilt release 1.2's stages to a netlist and DEF equal to
 release run 6's byte for byte, and then the change to a netlist and DEF equal to the working build's trial f byte for byte,
-at 8 threads. Trial g was not rebuilt in a clean clone, and ``make signoff`` did not run from one clean checkout end to end in
-this record: release 1.2's sign-off stands from release run 6 on the same netlist and layout.
+at 8 threads. Release run 7 below then rebuilt both from one clean checkout.
+
+Release run 7: both revisions from one clean checkout
+------------------------------------------------------
+
+A clone of commit 0cd96db, with ``build/`` a link to a new empty folder and an empty ``HOME``, ran ``make release THREADS=8``
+(release run 7, 13:28 to 15:56 UTC, 2 h 28 min). Every stage ran at that commit: release 1.2's synthesis to GDS (60 min),
+the change's patched copy, synthesis, netlist difference, stage, final database and GDS (15 min), then three lanes side by
+side (54 min): the recorded sign-off of each configuration at 7 threads (45 min), and beside them the own checks of both
+databases, the views of both and their checks; then the release bars of both side by side (18 min). Its last lines::
+
+    SIGNOFF PASS wrasse_pmv: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS wrasse_pmv_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    eco-own-checks: PASS
+    check-views: PASS, every view matches the database          (release 1.2, then revision 2)
+    SIGNOFF PASS wrasse_pmv: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults      (--release, record 20 of 20)
+    SIGNOFF PASS wrasse_pmv_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults         (--release, record 20 of 20)
+    release: PASS
+    make release exit 0
+
+Every own check of release 1.2's database passed in the same lane (make reported no failed target; the inputs-gate proof,
+scan shift through every chain, four-state RTL and netlist, powered-off with the rail cut, regions, utilization 51.63%,
+TM2.bR, IR report, antenna report with 0 gates above 220, clock report), and ``eco-own-checks: PASS`` on the change's
+(utilization 51.66%). ``frozen``, ``equiv`` and ``rtl`` passed for ``wrasse_pmv_eco1`` (cells added 46, moved 0, nets
+rerouted 112, goals 9 of 9). The runs wrote ``runs/signoff.csv`` of the clone, and it equals the committed one: every recorded
+figure of both configurations came out as recorded (setup +0.163 ns, hold +0.050 ns, power 116.95 and 117.06 mW).
+
+``lock`` was not applicable in this run: the clone stood in a folder with no lock folder beside it, so the command had nothing
+to compare. The same commit, cloned beside the lock folder, gave ``PASS lock`` for both configurations (``signoff run --only
+lock``) and ``LOCK PASS`` from ``signoff lock``.
+
+The build is the one that the working build and trial g had: release 1.2's final database, DEF and netlist equal release run
+6's byte for byte, and the change's final database, DEF and netlist equal trial g's byte for byte. The GDS files differ only in
+their time stamps (``strmcmp`` finds no difference in either; it fails on the two revisions' GDS against each other), the SPEF
+views only in their date line, and every other view file is equal byte for byte. The synthesized netlist of the change
+differs only in the source paths of its ``src`` attributes.
 
 Picture
 -------

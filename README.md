@@ -10,6 +10,8 @@ passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners
 and the release bars that followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 6,
 `runs/sixth_pass.rst`). Every stage of that run, synthesis included, ran at that commit at 8 threads. Release 1.2 is that
 commit's database and views, and the table under Releases lists every release.
+Release run 7 at 0cd96db (`make release` from one clean checkout with an empty build folder and an empty `HOME`) rebuilt
+release 1.2's database, DEF and netlist byte for byte and passed its sign-off, own checks, views and release bars again.
 
 Revision 2 makes `STATUS.OVERRUN` write-one-to-clear and reads `ID` as 0x504D5602. It is an engineering change on release
 1.2's routed database (`eco/`, `mk/eco.mk`, record `runs/revision_2.rst`): the RTL and testbench changes are patches that make
@@ -17,7 +19,11 @@ applies to a copy, and a scripted stage adds 46 cells on free sites of the alway
 106 nets that it adds or changes, with every other wire kept; the router moved 6 more, so 112 nets are rerouted. Its sign-off configuration is `signoff/wrasse_pmv_eco1.toml`. At commit eca3021 the recorded sign-off gave `SIGNOFF PASS
 wrasse_pmv_eco1: 30 passed`, with 46 cells added, 0 moved and 112 nets rerouted against goals of at most 60, 0 and 120, and every
 own check and the view check passed on the change's database. The release bars that followed (`signoff run --release`, a run of its own) gave `SIGNOFF PASS
-wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's database and views at eca3021.
+wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's database and views at eca3021. Release run 7
+at 0cd96db then built both revisions from one clean checkout, every stage from an empty build folder, to the same databases
+byte for byte, and gave `SIGNOFF PASS` for `wrasse_pmv` and `wrasse_pmv_eco1` (frozen, equiv and rtl included), every own check
+on both databases, both sets of views with their checks, and the release bars of both (`runs/revision_2.rst`). `lock` had
+nothing to compare in that run's folder; at the same commit beside the lock it passed for both.
 
 ![routed layout, release run 6](runs/images/sixth_pass.png)
 
@@ -103,6 +109,7 @@ and hold as measured there, since the outline, pins, placement and clock trees a
 | power, workload, typical corner | (report) | 117.06 mW | trial g, eca3021 | reported |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; rebuilt, levels, faults and record not applicable | trial g, eca3021 | closed |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 groups, record 20 of 20 | trial g, eca3021 | closed |
+| both revisions from one clean checkout | `make release` passes, every stage from an empty build | release: PASS; SIGNOFF PASS `wrasse_pmv` 28 and `wrasse_pmv_eco1` 29 groups (lock not applicable in that folder, PASS at the same commit beside the lock), own checks and view checks of both, release bars 29 and 30 groups with record 20 of 20 each; both databases byte for byte as release run 6 and trial g; 2 h 28 min | run 7, 0cd96db | closed |
 
 ## Releases
 
@@ -114,7 +121,7 @@ repository has no tags, so you find a release by its commit in the table below. 
 |---|---|---|---|
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
-| 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. |
+| 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. Release run 7 (`make release` at 0cd96db from an empty build folder) rebuilt this database and its views byte for byte (GDS and SPEF but for their time stamps) and passed again. |
 
 ## Tools
 
@@ -197,8 +204,6 @@ Revision 2, open and noticed, none of them a sign-off item:
   (`dbITerm::setAccessPoint`) and a second pass refused the start database's guides (DRT-0218); in a session read from the
   DEF (trial h) it ran but stayed at 11 violations, each a changed net against one of eight held nets at the new cells' pins,
   so it would have to move more nets than the stage's kept-wire method, which moves 6 unchanged nets next to the new cells.
-- `make signoff` did not run end to end from one clean checkout: a clean clone rebuilt release 1.2 byte for byte and the change
-  at trial f byte for byte, and trial g's sign-off ran on the working build (`runs/revision_2.rst`).
 - In the interface, an end mark left unanswered between the write's data phase and the end of the read window may or may not
   be cleared; the order is free there, as for the other crossings.
 
