@@ -8,6 +8,10 @@ ended as follows::
     PASS  power        4 of 4 items passed, 902 s
     SIGNOFF PASS wrasse_pmv: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Release run 7 (commit 0cd96db, ``make release`` from one clean checkout and an empty build folder, record
+``runs/revision_2.rst``) rebuilt this database byte for byte, and ``make release-record`` on its recorded sign-off wrote
+every table line below unchanged.
+
 The tables below are taken unchanged from the output of ``make release-record`` (``scripts/release_record.py`` with
 ``scripts/record_supplies.tcl``) on that run's output folder, ``build/signoff/wrasse_pmv`` of the release build. With that build in place you can write them
 again with::

@@ -8,6 +8,10 @@ record "Revision 2 on release 1.2"), at commit eca3021. Its recorded sign-off,
     PASS  drc          3 of 3 items passed, 2626 s
     SIGNOFF PASS wrasse_pmv_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Release run 7 (commit 0cd96db, ``make release`` from one clean checkout and an empty build folder, record
+``runs/revision_2.rst``) rebuilt this database byte for byte, and ``make release-record
+RECORD_SIGNOFF=build/signoff/wrasse_pmv_eco1`` on its recorded sign-off wrote every table line below unchanged.
+
 The tables below are taken unchanged from ``make release-record RECORD_SIGNOFF=build/signoff/wrasse_pmv_eco1`` on that run's
 output folder, made as for release 1.2 (see its release record). ``scripts/record_supplies.tcl`` counts 47,069 cells on
 ``VDD_AON``, and 143,371 cells and the 15 SRAMs on ``VDD_SW``, seven cells more on ``VDD_AON`` than release 1.2 has (46 added,

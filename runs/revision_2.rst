@@ -336,6 +336,8 @@ The build is the one that the working build and trial g had: release 1.2's final
 their time stamps (``strmcmp`` finds no difference in either; it fails on the two revisions' GDS against each other), the SPEF
 views only in their date line, and every other view file is equal byte for byte. The synthesized netlist of the change
 differs only in the source paths of its ``src`` attributes.
+``make release-record`` on the two recorded sign-offs of run 7 wrote every line of the tables in ``runs/release_1.2.rst``
+and ``runs/release_1.3.rst`` (worst setup and hold endpoints, power by group and domain) unchanged.
 
 Picture
 -------
