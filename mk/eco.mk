@@ -59,12 +59,16 @@ ECO_OPENROAD = env FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) REPORTS=$(ECO_FLO
 .PHONY: eco-apply
 eco-apply: $(ECO_FLOW)/8_2_eco.odb
 
-$(ECO_STAMPS)/apply.sha: $(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FORCE
-	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha eco/apply.tcl eco/patch.tcl eco/def_patches.tcl \
+# The stamps of the change's stages take the content of their inputs, the
+# netlist difference's lists included, so that a new checkout of the same
+# commit beside a kept build folder redoes none of them
+$(ECO_STAMPS)/apply.sha: $(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_DIFF)/changed.txt FORCE
+	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_DIFF)/changed.txt $(ECO_DIFF)/added.txt \
+		eco/apply.tcl eco/patch.tcl eco/def_patches.tcl \
 		eco/def_patches.py flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
 $(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
-		$(ECO_DIFF)/changed.txt
+		| $(ECO_DIFF)/changed.txt
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	@start=$$(date +%s); \
 	$(ECO_OPENROAD) eco/apply.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_apply.log; \
@@ -75,7 +79,10 @@ $(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO
 eco-final: $(ECO_FLOW)/9_final.odb
 eco-gds: $(ECO_FLOW)/9_final.gds
 
-$(ECO_FLOW)/9_final.odb: $(ECO_FLOW)/8_2_eco.odb flow/final.tcl
+$(ECO_STAMPS)/final.sha: $(ECO_STAMPS)/apply.sha FORCE
+	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
+
+$(ECO_FLOW)/9_final.odb: $(ECO_STAMPS)/final.sha $(ECO_FLOW)/8_2_eco.odb
 	@start=$$(date +%s); \
 	$(ECO_OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_FLOW)/logs/final.log; \
 	echo "eco final took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/logs/runtimes.txt
@@ -127,8 +134,10 @@ DIFF_ENV = DIFF_OUT=$(ECO_DIFF) DIFF_CELLS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_ty
 .PHONY: eco-diff
 eco-diff: $(ECO_DIFF)/changed.txt
 
-$(ECO_DIFF)/changed.txt: $(SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_synth.odb eco/diff_side.tcl eco/diff.ys \
-		eco/diff_report.py
+$(ECO_STAMPS)/diff.sha: $(STAMPS)/synth.sha $(ECO_STAMPS)/synth.sha FORCE
+	$(call input_stamp,$(STAMPS)/synth.sha $(ECO_STAMPS)/synth.sha eco/diff_side.tcl eco/diff.ys eco/diff_report.py)
+
+$(ECO_DIFF)/changed.txt: $(ECO_STAMPS)/diff.sha $(SYNTH_RESULTS)/1_synth.odb $(ECO_SYNTH_RESULTS)/1_synth.odb
 	@mkdir -p $(ECO_DIFF)
 	$(DIFF_ENV) DIFF_SIDE=frozen DIFF_NETLIST=$(SYNTH_RESULTS)/1_2_yosys.v yosys -q -l $(ECO_DIFF)/frozen.log \
 		-c eco/diff_side.tcl
