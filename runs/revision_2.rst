@@ -329,7 +329,18 @@ figure of both configurations came out as recorded (setup +0.163 ns, hold +0.050
 
 ``lock`` was not applicable in this run: the clone stood in a folder with no lock folder beside it, so the command had nothing
 to compare. The same commit, cloned beside the lock folder, gave ``PASS lock`` for both configurations (``signoff run --only
-lock``) and ``LOCK PASS`` from ``signoff lock``.
+lock``) and ``LOCK PASS`` from ``signoff lock``, and there run 7b took a copy of run 7's build folder and ran ``make signoff
+THREADS=8`` (16:13 to 17:15 UTC)::
+
+    SIGNOFF PASS wrasse_pmv: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS wrasse_pmv_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    eco-own-checks: PASS
+    make signoff exit 0
+
+with ``lock`` passed and ``record`` 20 of 20 for both, and every own check of both databases again. In the new checkout the
+change's netlist difference, stage and final database ran again, since their rules then followed the dates of their scripts;
+they gave the same final database byte for byte, and those rules now follow content stamps as the release's stages do
+(5301fd7).
 
 The build is the one that the working build and trial g had: release 1.2's final database, DEF and netlist equal release run
 6's byte for byte, and the change's final database, DEF and netlist equal trial g's byte for byte. The GDS files differ only in

@@ -23,7 +23,9 @@ wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's dat
 at 0cd96db then built both revisions from one clean checkout, every stage from an empty build folder, to the same databases
 byte for byte, and gave `SIGNOFF PASS` for `wrasse_pmv` and `wrasse_pmv_eco1` (frozen, equiv and rtl included), every own check
 on both databases, both sets of views with their checks, and the release bars of both (`runs/revision_2.rst`). `lock` had
-nothing to compare in that run's folder; at the same commit beside the lock it passed for both.
+nothing to compare in that run's folder; at the same commit beside the lock, `make signoff` on a copy of run 7's build (run
+7b) gave `SIGNOFF PASS wrasse_pmv: 30 passed` and `SIGNOFF PASS wrasse_pmv_eco1: 31 passed`, lock and record included, and
+every own check again.
 
 ![routed layout, release run 6](runs/images/sixth_pass.png)
 
@@ -109,7 +111,7 @@ and hold as measured there, since the outline, pins, placement and clock trees a
 | power, workload, typical corner | (report) | 117.06 mW | trial g, eca3021 | reported |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; rebuilt, levels, faults and record not applicable | trial g, eca3021 | closed |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 groups, record 20 of 20 | trial g, eca3021 | closed |
-| both revisions from one clean checkout | `make release` passes, every stage from an empty build | release: PASS; SIGNOFF PASS `wrasse_pmv` 28 and `wrasse_pmv_eco1` 29 groups (lock not applicable in that folder, PASS at the same commit beside the lock), own checks and view checks of both, release bars 29 and 30 groups with record 20 of 20 each; both databases byte for byte as release run 6 and trial g; 2 h 28 min | run 7, 0cd96db | closed |
+| both revisions from one clean checkout | `make release` passes, every stage from an empty build | release: PASS; SIGNOFF PASS `wrasse_pmv` 28 and `wrasse_pmv_eco1` 29 groups (lock not applicable in that folder; run 7b at the same commit beside the lock: SIGNOFF PASS 30 and 31 groups, lock and record 20 of 20 included), own checks and view checks of both, release bars 29 and 30 groups with record 20 of 20 each; both databases byte for byte as release run 6 and trial g; 2 h 28 min | runs 7 and 7b, 0cd96db | closed |
 
 ## Releases
 
@@ -206,5 +208,7 @@ Revision 2, open and noticed, none of them a sign-off item:
   so it would have to move more nets than the stage's kept-wire method, which moves 6 unchanged nets next to the new cells.
 - In the interface, an end mark left unanswered between the write's data phase and the end of the read window may or may not
   be cleared; the order is free there, as for the other crossings.
+- The hand-off views follow the dates of their scripts, not their content, so a checkout laid anew beside a kept build folder
+  writes them again (minutes). Every stage of both revisions follows content stamps.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.

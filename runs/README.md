@@ -17,3 +17,4 @@
 | revision-2, trial f sign-off | b61c158 | whole `signoff run` of `wrasse_pmv_eco1`, stopped in DRC | +0.163 | met | 0 | +0.050 worst | none | equiv, rtl and gatesim FAIL on the STATUS write decode | 46 cells added, 113 nets rerouted | [revision_2.rst](revision_2.rst) |
 | revision-2, trial g, release 1.3 | eca3021 | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco1`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 30 groups, release bars 31 | 46 cells added, 0 moved, 112 nets rerouted, 51.66% | [revision_2.rst](revision_2.rst) |
 | release run 7 | 0cd96db (every stage of both revisions and `make release`, from an empty build folder in a clean clone) | release 1.2 and the change to GDS, whole `signoff run --record` of `wrasse_pmv` and `wrasse_pmv_eco1` side by side, own checks, views and their checks of both, `signoff run --release` of both | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 28 and 29 groups (lock not applicable in the clone's folder), release bars 29 and 30, record 20 of 20 each | both databases equal to release run 6 and trial g byte for byte | [revision_2.rst](revision_2.rst) |
+| run 7b | 0cd96db, in a checkout beside the lock, on a copy of run 7's build | whole `make signoff` of both revisions (the change's difference, stage and final database redone by date, to the same bytes) | +0.163 (func, slow) | met | 0 | +0.050 worst | none | SIGNOFF PASS 30 and 31 groups, lock and record 20 of 20 included; own checks of both pass | as run 7 | [revision_2.rst](revision_2.rst) |
