@@ -21,7 +21,7 @@ wrasse_pmv_eco1: 30 passed`, with 46 cells added, 0 moved and 112 nets rerouted 
 own check and the view check passed on the change's database. The release bars that followed (`signoff run --release`, a run of its own) gave `SIGNOFF PASS
 wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's database and views at eca3021. Release run 7
 at 0cd96db then built both revisions from one clean checkout, every stage from an empty build folder, to the same databases
-byte for byte, and gave `SIGNOFF PASS` for `wrasse_pmv` and `wrasse_pmv_eco1` (frozen, equiv and rtl included), every own check
+byte for byte, and gave `SIGNOFF PASS` for `wrasse_pmv` and `wrasse_pmv_eco1` (equiv and rtl for both, frozen for the change), every own check
 on both databases, both sets of views with their checks, and the release bars of both (`runs/revision_2.rst`). `lock` had
 nothing to compare in that run's folder; at the same commit beside the lock, `make signoff` on a copy of run 7's build (run
 7b) gave `SIGNOFF PASS wrasse_pmv: 30 passed` and `SIGNOFF PASS wrasse_pmv_eco1: 31 passed`, lock and record included, and
