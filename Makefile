@@ -12,6 +12,16 @@ ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
 $(error FLOW_HOME is '$(FLOW_HOME)', which holds no Makefile; set FLOW_HOME to the flow folder of OpenROAD-flow-scripts)
 endif
 
+# The IHP SG13G2 kit with its SRAMs, as .ci/run finds it, and the Python that
+# has KLayout's module. Both are exported for the flow and the checks.
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram),)
+$(error PDK_ROOT is '$(PDK_ROOT)', which holds no ihp-sg13g2/libs.ref/sg13g2_sram; set PDK_ROOT to the folder of the IHP SG13G2 kit)
+endif
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
+
 # Inputs
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 FLOW_SDC ?= $(CURDIR)/constraints/wrasse_pmv_flow.sdc
