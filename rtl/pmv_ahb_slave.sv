@@ -70,7 +70,7 @@ module pmv_ahb_slave (
   assign feature_region  = (ahb_haddr[15:11] == 5'b01000);
   assign memory_region   = template_region || feature_region;
   assign size_ok         = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
-  assign read_only       = (ahb_haddr[5:2] == 4'd0) || (ahb_haddr[5:2] == 4'd2) || (ahb_haddr[5:2] == 4'd6)
+  assign read_only       = (ahb_haddr[5:2] == 4'd0) || (ahb_haddr[5:2] == 4'd6)
                         || (ahb_haddr[5:2] == 4'd7) || (ahb_haddr[5:2] == 4'd8) || (ahb_haddr[5:2] == 4'd9);
   assign refused         = !size_ok
                         || !(register_region || memory_region)

@@ -28,6 +28,7 @@ module pmv_output_stage (
   output logic        verdict_pending,
   output logic        check_busy,
   output logic        overrun,
+  input  logic        overrun_clear,
 
   output logic        vrd_valid,
   output logic [63:0] vrd_data,
@@ -110,6 +111,8 @@ module pmv_output_stage (
       end
       if (end_valid && full) begin
         overrun <= 1'b1;
+      end else if (overrun_clear) begin
+        overrun <= 1'b0;
       end
     end
   end

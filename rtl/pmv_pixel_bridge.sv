@@ -50,7 +50,11 @@ module pmv_pixel_bridge (
 
   input  logic        power_fault,
   input  logic        overrun,
-  output logic [4:0]  status_levels
+  output logic [4:0]  status_levels,
+
+  input  logic        overrun_clear_request,
+  output logic        overrun_clear_acknowledge,
+  output logic        overrun_clear
 );
 
   // Reset values of MAG_THRESH, ACCEPT and POLARITY
@@ -75,6 +79,7 @@ module pmv_pixel_bridge (
   logic          verdict_waiting;
   logic          verdict_start;
   logic          pixel_ready;
+  logic          overrun_clear_request_seen;
 
   // Synchronize the AHB-side levels
   pmv_sync #(
@@ -253,5 +258,25 @@ module pmv_pixel_bridge (
   end
 
   assign status_levels = {overrun, power_fault, check_busy, switched_on, pixel_ready};
+
+  // Clear STATUS.OVERRUN at the edge that first sees the request, and acknowledge at the same edge
+  pmv_sync #(
+    .WIDTH (1)
+  ) u_overrun_clear_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (overrun_clear_request),
+    .data_out (overrun_clear_request_seen)
+  );
+
+  assign overrun_clear = overrun_clear_request_seen && !overrun_clear_acknowledge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_clear_acknowledge <= 1'b0;
+    end else begin
+      overrun_clear_acknowledge <= overrun_clear_request_seen;
+    end
+  end
 
 endmodule

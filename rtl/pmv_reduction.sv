@@ -1,7 +1,7 @@
 // Best candidate and runner-up
 
 module pmv_reduction #(
-  parameter int LANES = 30
+  parameter int LANES = 32
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

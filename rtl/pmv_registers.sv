@@ -25,12 +25,15 @@ module pmv_registers (
   output logic [57:0] config_hold,
   input  logic        config_acknowledge,
 
+  output logic        overrun_clear_request,
+  input  logic        overrun_clear_acknowledge,
+
   input  logic        verdict_request,
   input  logic [76:0] verdict_hold,
   output logic        verdict_acknowledge
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504D5601;
+  localparam logic [31:0] ID_VALUE = 32'h504D5602;
 
   localparam logic [3:0] INDEX_ID            = 4'd0;
   localparam logic [3:0] INDEX_CTRL          = 4'd1;
@@ -71,6 +74,12 @@ module pmv_registers (
   logic        config_start;
 
   logic        verdict_request_seen;
+
+  logic        write_overrun_clear;
+  logic        overrun_clear_queued;
+  logic        overrun_clear_start;
+  logic        overrun_clear_acknowledge_seen;
+  logic        overrun_clear_busy;
   logic [63:0] verdict;
   logic [12:0] search_cycles;
   logic [31:0] verdict_count;
@@ -173,6 +182,44 @@ module pmv_registers (
     end
   end
 
+  // Clear STATUS.OVERRUN in the pixel domain by a four-phase handshake
+  // A write of 1 queues a clear, which starts once the previous handshake is idle. From the cycle of
+  // the write's commit until the handshake is idle again, STATUS.OVERRUN reads 0; by then the
+  // synchronized flag carries the value from the clearing edge on, so a new overrun is not lost.
+  assign write_overrun_clear = register_write && (register_write_index == INDEX_STATUS) && register_write_data[4];
+
+  pmv_sync #(
+    .WIDTH (1)
+  ) u_overrun_clear_acknowledge_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (overrun_clear_acknowledge),
+    .data_out (overrun_clear_acknowledge_seen)
+  );
+
+  assign overrun_clear_start = overrun_clear_queued && link_ready
+                            && !overrun_clear_request && !overrun_clear_acknowledge_seen;
+  assign overrun_clear_busy  = write_overrun_clear || overrun_clear_queued
+                            || overrun_clear_request || overrun_clear_acknowledge_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_clear_queued  <= 1'b0;
+      overrun_clear_request <= 1'b0;
+    end else begin
+      if (write_overrun_clear) begin
+        overrun_clear_queued <= 1'b1;
+      end else if (overrun_clear_start) begin
+        overrun_clear_queued <= 1'b0;
+      end
+      if (overrun_clear_start) begin
+        overrun_clear_request <= 1'b1;
+      end else if (overrun_clear_acknowledge_seen) begin
+        overrun_clear_request <= 1'b0;
+      end
+    end
+  end
+
   // Take each verdict from the pixel domain
   pmv_sync #(
     .WIDTH (1)
@@ -206,7 +253,7 @@ module pmv_registers (
     case (register_read_index)
       INDEX_ID:            register_read_data = ID_VALUE;
       INDEX_CTRL:          register_read_data = {30'd0, tables_loaded_next, power_on_next};
-      INDEX_STATUS:        register_read_data = {27'd0, status};
+      INDEX_STATUS:        register_read_data = {27'd0, status[4] && !overrun_clear_busy, status[3:0]};
       INDEX_MAG_THRESH:    register_read_data = {8'd0, mag_thresh_next};
       INDEX_ACCEPT:        register_read_data = {4'd0, separation_min_next, 4'd0, score_min_next};
       INDEX_POLARITY:      register_read_data = {22'd0, margin_min_next};

@@ -1,7 +1,7 @@
 // Sequencer and address stage
 
 module pmv_sequencer #(
-  parameter int LANES = 30
+  parameter int LANES = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

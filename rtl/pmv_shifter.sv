@@ -1,7 +1,7 @@
 // Band shifter
 
 module pmv_shifter #(
-  parameter int LANES = 30
+  parameter int LANES = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,7 +1,7 @@
 // Switched domain
 
 module pmv_switched #(
-  parameter int LANES = 30
+  parameter int LANES = 32
 ) (
   input  logic        clk_sw,
   input  logic        rst_sw_n,

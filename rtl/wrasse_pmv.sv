@@ -1,7 +1,7 @@
 // Wrasse-PMV top level
 
 module wrasse_pmv #(
-  parameter int LANES = 30
+  parameter int LANES = 32
 ) (
   input  logic        clk_pix,
   input  logic        rst_pix_n,
@@ -66,6 +66,9 @@ module wrasse_pmv #(
   logic        verdict_pending;
   logic        check_busy;
   logic        overrun;
+  logic        overrun_clear;
+  logic        overrun_clear_request;
+  logic        overrun_clear_acknowledge;
   logic [12:0] search_cycles;
 
   logic        isolation_open;
@@ -237,6 +240,7 @@ module wrasse_pmv #(
     .verdict_pending      (verdict_pending),
     .check_busy           (check_busy),
     .overrun              (overrun),
+    .overrun_clear        (overrun_clear),
     .vrd_valid            (vrd_valid),
     .vrd_data             (vrd_data),
     .search_cycles        (search_cycles)
@@ -299,7 +303,11 @@ module wrasse_pmv #(
     .verdict_hold        (verdict_hold),
     .power_fault         (power_fault),
     .overrun             (overrun),
-    .status_levels       (status_levels)
+    .status_levels       (status_levels),
+
+    .overrun_clear_request     (overrun_clear_request),
+    .overrun_clear_acknowledge (overrun_clear_acknowledge),
+    .overrun_clear             (overrun_clear)
   );
 
   // AHB domain
@@ -352,6 +360,9 @@ module wrasse_pmv #(
     .config_request       (config_request),
     .config_hold          (config_hold),
     .config_acknowledge   (config_acknowledge),
+
+    .overrun_clear_request     (overrun_clear_request),
+    .overrun_clear_acknowledge (overrun_clear_acknowledge),
     .verdict_request      (verdict_request),
     .verdict_hold         (verdict_hold),
     .verdict_acknowledge  (verdict_acknowledge)

@@ -65,10 +65,12 @@ modes = ["func", "func_off", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Outline at 52% utilization, 2:1, fixed at RTL freeze
+# Outline at 52% utilization, 2:1, fixed at RTL freeze. Room for the 32 lanes
+# that the requirements ask, which add about 3% of standard-cell area to the
+# 30-lane outline of 4,279,919 um2 (about 4,330,000 um2 at 52%).
 [[goal]]
 figure = "die_area_um2"
-max = 4300000
+max = 4400000
 
 # Verdict latency and search length
 [[goal]]

@@ -70,6 +70,17 @@ scheme = "synchroniser"
 from = ["u_pixel_bridge.memory_acknowledge", "u_pixel_bridge.config_acknowledge", "u_pixel_bridge.verdict_request", "u_pixel_bridge.pixel_ready", "u_power_control.isolation_open_q", "u_power_control.power_fault", "u_output_stage.check_busy", "u_output_stage.overrun"]
 reason = "four-phase request and acknowledge levels and the STATUS levels, each from an always-on pixel register into a two-flop synchronizer"
 
+# The clear of STATUS.OVERRUN
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.overrun_clear_request"]
+reason = "four-phase request level of the OVERRUN clear, from an AHB register into a two-flop synchronizer in the pixel bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_bridge.overrun_clear_acknowledge"]
+reason = "four-phase acknowledge level of the OVERRUN clear, from an always-on pixel register into a two-flop synchronizer in the register block"
+
 # Held data behind a synchronized request
 [[crossing]]
 scheme = "qualified"

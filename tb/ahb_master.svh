@@ -18,7 +18,7 @@ localparam logic [15:0] ADDRESS_VERDICT_COUNT = 16'h0024;
 localparam logic [15:0] ADDRESS_EDGE_BASE = 16'h2000;
 localparam logic [15:0] ADDRESS_FEATURE_BASE = 16'h4000;
 
-localparam logic [31:0] ID_VALUE = 32'h504D_5601;
+localparam logic [31:0] ID_VALUE = 32'h504D_5602;
 localparam logic [31:0] MAG_THRESH_RESET = 32'h0060_3010;
 localparam logic [31:0] ACCEPT_RESET = 32'h0040_0400;
 localparam logic [31:0] POLARITY_RESET = 32'h0000_0020;
@@ -71,6 +71,8 @@ int unsigned   ahb_completed;
 logic [31:0]   ahb_result_data [0:1023];
 bit            ahb_result_error [0:1023];
 int            ahb_result_waits [0:1023];
+realtime       ahb_result_start_ns [0:1023];
+realtime       ahb_result_end_ns [0:1023];
 
 ahb_transfer_t ahb_address_phase;
 ahb_transfer_t ahb_data_phase;
@@ -340,6 +342,8 @@ function automatic void ahb_finish(bit response_error, logic [31:0] data);
     ahb_result_data[t.id % 1024] = data;
     ahb_result_error[t.id % 1024] = response_error;
     ahb_result_waits[t.id % 1024] = ahb_data_waits;
+    ahb_result_start_ns[t.id % 1024] = ahb_data_start_ns;
+    ahb_result_end_ns[t.id % 1024] = $realtime;
     ahb_completed = t.id + 1;
     -> ahb_progress;
   end

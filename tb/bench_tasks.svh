@@ -240,7 +240,7 @@ endtask
 task automatic clear_fault_and_power_up();
   int cycles;
   wait_status(STATUS_POWER_FAULT | STATUS_SW_ON, STATUS_POWER_FAULT, 400.0, "fault flagged");
-  read_only_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+  register_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
 
   // The domain and the flag stay while CTRL.POWER_ON stays 1
   cycles = 0;

@@ -61,6 +61,7 @@ bit          verdict_held;
 longint      last_latency;
 bit          overrun_expected;
 bit          pixel_abort;
+bit          end_marks_quiet;
 longint      pixel_accept_edge;
 
 function automatic int pending_verdicts();
@@ -162,7 +163,8 @@ function automatic void record_end_mark(longint edge_number, realtime edge_ns, b
   if (pending_verdicts() >= PENDING_LIMIT) begin
     overrun_expected = 1'b1;
     sent_answered = 1'b0;
-    note($sformatf("end mark of %s at edge %0d left unanswered, four verdicts pending", plan_name, edge_number));
+    if (!end_marks_quiet)
+      note($sformatf("end mark of %s at edge %0d left unanswered, four verdicts pending", plan_name, edge_number));
     return;
   end
   slot = board_tail % SCOREBOARD_SIZE;
@@ -356,6 +358,7 @@ initial begin
   verdict_held = 1'b0;
   overrun_expected = 1'b0;
   pixel_abort = 1'b0;
+  end_marks_quiet = 1'b0;
   pixel_accept_edge = 0;
   last_verdict_edge = -1;
   windows_started = 0;

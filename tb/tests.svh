@@ -423,12 +423,21 @@ task automatic test_ahb();
   // Writes to read-only registers
   note("writes to read-only registers");
   read_only_write(ADDRESS_ID, 32'h0);
-  read_only_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
   read_only_write(ADDRESS_VERDICT_LO, 32'hFFFF_FFFF);
   read_only_write(ADDRESS_VERDICT_HI, 32'hFFFF_FFFF);
   read_only_write(ADDRESS_SEARCH_CYCLES, 32'hFFFF_FFFF);
   read_only_write(ADDRESS_VERDICT_COUNT, 32'h1234_5678);
   register_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+  // STATUS takes every write with OKAY and no wait state
+  note("writes to STATUS");
+  void'(ahb_push(make_transfer(1'b1, ADDRESS_STATUS, 32'hFFFF_FFFF, RESPONSE_ZERO_WAIT)));
+  t = status_read();
+  t.read_value = STATUS_PIX_READY;
+  t.read_mask = 32'hFFFF_FFFF;
+  void'(ahb_push(t));
+  id = ahb_push(make_transfer(1'b1, ADDRESS_STATUS, 32'h0, RESPONSE_ZERO_WAIT));
+  ahb_wait(id);
   expect_status(STATUS_PIX_READY, 32'hFF);
   register_expect(ADDRESS_VERDICT_COUNT, 32'h0, 32'hFFFF_FFFF);
 
@@ -569,6 +578,13 @@ task automatic test_ahb();
   send_window();
   wait_pix_edge(sent_end_edge + 200);
   expect_status(STATUS_PIX_READY | STATUS_SW_ON | STATUS_CHECK_BUSY, 32'hFF);
+
+  // Overrun and clear during the check, which must leave the window checked
+  note("OVERRUN set and cleared during a check");
+  set_overrun(200);
+  expect_status(STATUS_PIX_READY | STATUS_SW_ON | STATUS_CHECK_BUSY | STATUS_OVERRUN, 32'hFF);
+  clear_overrun();
+  expect_status(STATUS_PIX_READY | STATUS_SW_ON | STATUS_CHECK_BUSY, 32'hFF);
   table_read(7, RESPONSE_MEMORY_ERROR, error_bit);
   table_write(7, ~case_table[7], RESPONSE_MEMORY_ERROR, error_bit);
   table_write(2100, ~case_table[2100], RESPONSE_MEMORY_ERROR, error_bit);
@@ -603,6 +619,7 @@ task automatic test_pixel_errors();
   int lines [0:10];
   int beats [0:10];
   string names [0:10];
+  int started;
   power_up();
   frames = '{FRAME_NO_WINDOW_START, FRAME_START_INSIDE, FRAME_NO_LINE_START, FRAME_EXTRA_LINE_START, FRAME_NO_LINE_END,
              FRAME_EXTRA_LINE_END, FRAME_LONG_LINE, FRAME_EXTRA_LINE, FRAME_NO_WINDOW_END, FRAME_EARLY_END,
@@ -663,14 +680,28 @@ task automatic test_pixel_errors();
   if (!overrun_expected)
     fail("bench: the fifth end mark was answered");
   wait_status(STATUS_OVERRUN, STATUS_OVERRUN, 400.0, "OVERRUN after an unanswered end mark");
-  make_random_window(55);
-  plan_window("good window after the overrun", unchecked_verdict(coarse_rotation(mag_thresh_shadow)));
-  send_after_verdict();
-  wait_verdicts_done();
-  read_only_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
-  expect_status(STATUS_PIX_READY | STATUS_SW_ON | STATUS_OVERRUN, 32'hFF);
 
-  // Only a pixel reset clears OVERRUN
+  // Clear OVERRUN while the verdict queue stays full
+  overrun_clear_checks();
+
+  // Clear it while a window streams in, which must still get its verdict
+  note("clear during a window");
+  set_overrun(200);
+  make_random_window(55);
+  plan_window("good window during a clear", unchecked_verdict(coarse_rotation(mag_thresh_shadow)));
+  started = windows_started;
+  fork
+    send_after_verdict();
+    begin
+      wait_window_start(started + 1, 3000);
+      clear_overrun();
+    end
+  join
+  wait_verdicts_done();
+  expect_status(STATUS_PIX_READY | STATUS_SW_ON, 32'hFF);
+
+  // A pixel reset clears OVERRUN too
+  set_overrun(200);
   pixel_reset_then_window(20, "window after the pixel reset");
   wait_status(STATUS_OVERRUN | STATUS_PIX_READY, STATUS_PIX_READY, 400.0, "OVERRUN cleared by the pixel reset");
   wait_verdicts_done();
@@ -928,6 +959,7 @@ task automatic test_reset_pix();
   send_after_verdict();
   wait_verdicts_done();
   write_config(MAG_THRESH_RESET, ACCEPT_RESET, POLARITY_RESET);
+  clear_across_pixel_reset();
 endtask
 
 // rst_ahb_n alone in mid-traffic
@@ -1017,6 +1049,7 @@ task automatic test_reset_ahb();
     recover_power();
     table_round_trip(70 + write);
   end
+  clear_across_ahb_reset();
 endtask
 
 // Register value after the reset: its reset value, or the last write still waiting on the bus
@@ -1042,6 +1075,8 @@ task automatic ahb_reset_then_transfer();
   mag_thresh_shadow = value_after_reset(ADDRESS_MAG_THRESH, MAG_THRESH_RESET, MAG_THRESH_MASK);
   accept_shadow = value_after_reset(ADDRESS_ACCEPT, ACCEPT_RESET, ACCEPT_MASK);
   polarity_shadow = value_after_reset(ADDRESS_POLARITY, POLARITY_RESET, POLARITY_MASK);
+  if (clear_first_after_reset)
+    queue_clear_first();
   void'(ahb_push(make_transfer(1'b1, ADDRESS_CTRL, CTRL_POWER_ON, RESPONSE_ZERO_WAIT)));
   t = make_transfer(1'b0, ADDRESS_CTRL, 32'h0, RESPONSE_REGISTER_READ);
   t.read_value = CTRL_POWER_ON;
@@ -1066,7 +1101,7 @@ task automatic random_ahb_traffic();
   ahb_transfer_t t;
   int index;
   while (!traffic_stop) begin
-    case (random_below(6))
+    case (random_below(7))
       0: begin
         t = make_transfer(1'b1, ADDRESS_ACCEPT, random_word(), RESPONSE_ZERO_WAIT);
         void'(ahb_push(t));
@@ -1083,6 +1118,7 @@ task automatic random_ahb_traffic();
         t.read_mask = 32'hFFFF_FFE0;
         void'(ahb_push(t));
       end
+      3: void'(ahb_push(make_transfer(1'b1, ADDRESS_STATUS, random_word(), RESPONSE_ZERO_WAIT)));
       default: begin
         index = random_below(TABLE_WORDS);
         traffic_words.push_back(index);
@@ -1240,6 +1276,7 @@ task automatic test_reset_sweep();
                      access_name(write[0]), write_ok, write_error));
     end
   end
+  clear_reset_sweep();
 endtask
 
 // Power-down during a check, power-up and TABLES_LOADED

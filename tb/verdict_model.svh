@@ -1,7 +1,7 @@
 // Checked verdict from the search rules
 
 // The cases and this model use the design's default width
-localparam int MODEL_LANES = 30;
+localparam int MODEL_LANES = 32;
 localparam int MODEL_PASSES = 45;
 
 logic [1:0]  model_class [0:WINDOW_PIXELS-1];

@@ -127,11 +127,14 @@ module wrasse_pmv_tb;
     return int'(random_word() % limit);
   endfunction
 
-  `include "tb/ahb_master.svh"
-  `include "tb/pixel_source.svh"
-  `include "tb/bench_tasks.svh"
-  `include "tb/verdict_model.svh"
-  `include "tb/tests.svh"
+  // Include by bare name, so that a copy of the bench in another folder reads its own files and not those under tb/ of
+  // the folder it runs from
+  `include "ahb_master.svh"
+  `include "pixel_source.svh"
+  `include "bench_tasks.svh"
+  `include "verdict_model.svh"
+  `include "overrun_clear.svh"
+  `include "tests.svh"
 
   // Settings from plusargs
   initial begin
