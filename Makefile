@@ -264,57 +264,52 @@ ci-function:
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_1_global_place.odb --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off on the final layout, then the project's own checks, for
-# release 1.2's design and for revision 2, the change made on its database
-# (mk/eco.mk). The two sign-off runs read only the built layouts and write only
-# their own folders, so they run side by side, each at SIGNOFF_JOBS threads
-# (two runs of 7 fill 15 cores), while the own checks run one after another
-# beside them, followed by the steps in SIGNOFF_ALSO. Each run's output goes to
-# build/signoff/NAME.log, whose last lines are printed at the end. The own
-# checks run even where the command fails, and make fails if any step did.
+# Whole sign-off on the final layout, with the project's own checks. The
+# sign-off run reads only the built layout and writes only its own folder, so
+# the own checks run one after another beside it, followed by the steps in
+# SIGNOFF_ALSO. The run's output goes to build/signoff/NAME.log, whose last
+# lines are printed at the end. The own checks run even where the command
+# fails, and make fails if any step did.
 OWN_CHECKS := prove-inputs-gate scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
 	check-utilization check-tm2 report-ir report-antenna report-clocks
-ECO_SIGNOFF_CONFIG := signoff/wrasse_pmv_eco1.toml
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 10
 SIGNOFF_ALSO ?=
 
-# Run both configurations side by side: $(1) the extra flags, $(2) and $(3)
-# the output folders under build/signoff, $(4) the steps to run beside them
-define signoff_both
+# Run the sign-off: $(1) the extra flags, $(2) the output folder under
+# build/signoff, $(3) the steps to run beside it
+define signoff_beside
 mkdir -p build/signoff; status=0; \
-signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(2) -j $(SIGNOFF_JOBS) $(1) >build/signoff/$(2).log 2>&1 & first=$$!; \
-signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(3) -j $(SIGNOFF_JOBS) $(1) >build/signoff/$(3).log 2>&1 & second=$$!; \
-echo "signoff: $(SIGNOFF_CONFIG) (pid $$first) and $(ECO_SIGNOFF_CONFIG) (pid $$second) are running, output in build/signoff/$(2).log and $(3).log"; \
-for step in $(4); do $(MAKE) --no-print-directory -k $$step || status=1; done; \
-wait $$first || status=1; wait $$second || status=1; \
-for log in build/signoff/$(2).log build/signoff/$(3).log; do echo "== last lines of $$log"; tail -n 30 $$log; done
+signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(2) -j $(SIGNOFF_JOBS) $(1) >build/signoff/$(2).log 2>&1 & run=$$!; \
+echo "signoff: $(SIGNOFF_CONFIG) (pid $$run) is running, output in build/signoff/$(2).log"; \
+for step in $(3); do $(MAKE) --no-print-directory -k $$step || status=1; done; \
+wait $$run || status=1; \
+echo "== last lines of build/signoff/$(2).log"; tail -n 30 build/signoff/$(2).log
 endef
 
 .PHONY: signoff own-checks
-signoff: $(FLOW_BUILD)/9_final.gds $(ECO_FLOW)/9_final.gds eco-src
-	@$(call signoff_both,$(SIGNOFF_FLAGS),wrasse_pmv,wrasse_pmv_eco1,own-checks eco-own-checks $(SIGNOFF_ALSO)); \
+signoff: $(FLOW_BUILD)/9_final.gds
+	@$(call signoff_beside,$(SIGNOFF_FLAGS),wrasse_pmv,own-checks $(SIGNOFF_ALSO)); \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 # Release run: the recorded sign-off with the own checks, the hand-off views
 # and their check, then the release bars where signoff/pending lists no open
-# item, for both designs. The command compares a release with the record, so
-# the two are runs of their own, and the release bars start once both
-# recorded runs have written runs/signoff.csv. Each step runs after a failure too.
+# item. The command compares a release with the record, so the release bars
+# are a run of their own, after the recorded run has written runs/signoff.csv.
+# Each step runs after a failure too.
 .PHONY: release
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record \
-		SIGNOFF_ALSO="views check-views eco-views eco-check-views" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_ALSO="views check-views" || status=1; \
 	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
 		echo "release: signoff/pending lists open items, so the release bars are not applied"; status=1; \
 	else \
-		outer=$$status; $(call signoff_both,--release,release,release_eco1,); \
+		outer=$$status; $(call signoff_beside,--release,release,); \
 		[ $$outer = 0 ] || status=1; \
 	fi; \
 	echo "release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # The test command of the project
-ci: ci-function ci-function-eco eco-unit test-eco-unit prove-inputs-gate test-report-antenna ci-flow ci-early
+ci: ci-function unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow ci-early

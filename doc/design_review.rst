@@ -173,7 +173,7 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        worst in run 6, ``runs/sixth_pass.rst``)
    * - T3
      - The lane's score (6-bit add, two compares, a shift) and its 12-bit accumulate now share a cycle, after the broadcast of
-       the point's distance and weight to 30 lanes. Logic alone is 5.06 ns at the slow corner.
+       the point's distance and weight to every lane. Logic alone is 5.06 ns at the slow corner.
      - medium
      - The distance add moves into the shifter's second stage, where each lane's pixel is selected, and the lane pixel register
        holds the distance code, without a register more (d55bbe9).
@@ -218,10 +218,10 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        before the write's data phase ends is cleared with it. One sampled after the read window ends (cycle 16, or 30 with an
        earlier clear in flight) sets ``OVERRUN`` again. For one in between the order is free. The sentence on lost overruns
        now speaks of an overrun after the clearing edge.
-     - revision 2 bench (``eco/tb.patch``): ``pixel_errors`` sweeps one unanswered end mark from four edges before to 20
+     - bench (``tb/overrun_clear.svh``): ``pixel_errors`` sweeps one unanswered end mark from four edges before to 20
        edges after the write at four clock phases and sees both outcomes, and ``ahb`` clears during a check; the unit test
-       ``make eco-unit`` shows the set winning at the clearing edge and fails on a stage whose clear wins
-       (``make test-eco-unit``)
+       ``make unit-overrun-clear`` shows the set winning at the clearing edge and fails on a stage whose clear wins
+       (``make test-unit-overrun-clear``)
    * - U2
      - The interface gives two rules for register reads. Under the register table a read returns the value at the end of the
        address phase, and in the ``OVERRUN`` paragraphs the value in the read's wait state. For a ``STATUS`` read pipelined
@@ -231,7 +231,7 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The register table states one rule, that a read returns the value in its wait state, the first cycle of its data
        phase, which already includes a register write whose data phase ended as that cycle began. The ``OVERRUN`` paragraphs
        then refer to it.
-     - revision 2 bench: ``ahb`` and ``pixel_errors`` read ``STATUS`` directly behind each write and in the window after
+     - bench: ``ahb`` and ``pixel_errors`` read ``STATUS`` directly behind each write and in the window after
        it
    * - U3
      - The specification has the pixel side answer a clear request that still stands after ``rst_pix_n`` at the second or
@@ -245,7 +245,7 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        earliest ``OVERRUN`` set is at the seventh edge after the release, and the set wins there. The specification is to
        give the third edge after the release for a reset of at least the minimum length and the seventh at the latest for a
        shorter pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
-     - revision 2 bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
+     - bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
        without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
@@ -256,7 +256,7 @@ macro areas and row widths, the pin counts per edge, the SRAM access and hold fi
 mV of 19.2 mV on ``VDD_SW``) and the TopMetal1 track count over row A. Channel 1's horizontal routing was not shown to fail and is
 to be judged at the first global route.
 
-For revision 2 the following cases were worked through the patched RTL with both clock orders and with each synchronizer
+For revision 2 the following cases were worked through its RTL with both clock orders and with each synchronizer
 resolving an edge early or late, and they match the documents:
 
 - an overrun one edge before the clearing edge is cleared, and one at that edge or one edge after it is kept;
@@ -275,5 +275,5 @@ a sample taken at least five ``clk_ahb`` edges after the clearing edge. A clear 
 took effect before the register block left reset, or not at all. These figures come from a unit-level simulation of the AHB
 slave, register block, pixel bridge, input stage and output stage, with random clock phases, synchronizers that resolve a late
 input either way and resets at the minimum length and shorter. It ran about a million writes without a lost overrun, a stale
-read or a deadlock. That simulation is not part of the repository. The revision 2 bench covers these cases from the ports, as
+read or a deadlock. That simulation is not part of the repository. The bench covers these cases from the ports, as
 the rows above name.

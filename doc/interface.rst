@@ -190,7 +190,7 @@ arrives while four verdicts are pending is not answered, and sets ``STATUS.OVERR
      - quarter turn of the best polarity hypothesis, 0 to 3
    * - 19:14
      - ``x_offset``
-     - x offset of the best candidate, signed, -``LANES``/2 to ``LANES``/2-1
+     - x offset of the best candidate, signed, -16 to +15
    * - 23:20
      - ``y_offset``
      - y offset of the best candidate, signed, -4 to +4

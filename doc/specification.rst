@@ -20,7 +20,7 @@ A check runs in four steps:
 2. The histogram is folded four ways, since a rectangular part shows the same edge directions every quarter turn. The peak of the
    16 folded bins is the coarse rotation c, the part's rotation modulo 90 degrees in steps of 5.625 degrees.
 3. The search scores the edge template at five template rotations (c-2 to c+2, modulo 16), nine row offsets (-4 to +4) and
-   ``LANES`` column offsets. The best candidate and a runner-up outside its neighbourhood are kept.
+   32 column offsets (-16 to +15). The best candidate and a runner-up outside its neighbourhood are kept.
 4. The polarity resolver scores the feature points of the best rotation at the best position under four quarter-turn
    hypotheses. The best hypothesis gives the polarity.
 
@@ -228,7 +228,7 @@ Units
 
 The wrappers ``pmv_sram_512x32``, ``pmv_sram_512x64``, ``pmv_clock_gate``, ``pmv_sync``, ``pmv_reset_sync`` and ``pmv_clamp`` hold
 every SRAM, clock gate, synchronizer and clamp. ``LANES`` is a parameter of ``wrasse_pmv`` and ``pmv_switched`` (24 to 32,
-default 30).
+default 32).
 
 The lanes and the shifter follow the associative array described in "The hardware of DREAM-II, multi-module associative
 processor". There a controller sends one word to every module of a one-dimensional array at once (section 3-3, the broadcast
@@ -693,8 +693,8 @@ cells and macros fill 52% of it.
 A 2:1 outline of height H holds a core of (2H - 40) x (H - 40) um, so a core of 3.72 mm\ :sup:`2` is about 2,749 x 1,355 um
 inside an outline of about 2,789 x 1,395 um. The first synthesis fixes the cell area and so the core. The floorplan script takes
 the synthesized cell area, adds 14.5 um\ :sup:`2` for each flop's scan twin and then 30% for the clock trees, hold repair and
-the other repairs, which were measured at 27.5% by the end of the tree stage. The first full pass gives an outline of
-2,918.16 x 1,459.08 um. The floorplan script finds
+the other repairs, which were measured at 27.5% by the end of the tree stage. At 32 lanes it gives an outline of
+2,933.28 x 1,466.64 um (4.30 mm\ :sup:`2`). The floorplan script finds
 the macros by query and derives every position below from the core that it computes.
 
 Rows and channels
@@ -979,27 +979,23 @@ kit's Liberty models of the SRAMs until placed and routed timing on every SRAM p
 Sizing
 ------
 
-``LANES`` is set at the first synthesis, within 24 to 32, to bring the synthesized standard-cell count nearest 31,000. The
-shifter width, lane count and reduction follow it, and the search width in the verdict becomes ``LANES`` offsets. The model
-requires an even value, since lane i stands for offset ``i - LANES/2``.
+The search has 32 lanes, so it scores x offsets -16 to +15. As few as 24 lanes are allowed only where the trial synthesis runs
+large. At 32 lanes the trial synthesis gave 31,826 standard cells, 2.7% above the planned 31,000 and about half of the 62,000
+allowed, so ``LANES`` is 32. The shifter width, lane count and reduction follow it, and so does the search width in the verdict.
+``LANES`` stays a parameter (24 to 32) and the model requires an even value, since lane i stands for offset ``i - LANES/2``.
 
-.. list-table:: Standard cells at the first synthesis, buffers and ties aside
+.. list-table:: Standard cells at the trial synthesis, buffers and ties aside
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 30 70
 
    * - ``LANES``
      - Standard cells
-     - Distance from 31,000
    * - 32
      - 31,826
-     - 826
    * - 30
      - 30,881
-     - 119
    * - 28
      - 30,056
-     - 944
 
-``LANES`` is therefore 30, so lanes cover x offsets -15 to +14. The counts come from the ORFS synthesis of the flow
-(``make synth``, ``scripts/count_cells.tcl``) on the RTL of the first synthesis with only the parameter changed. Later RTL
-changes moved the count at 30 lanes, and the README gives the count of the present RTL.
+The counts come from the ORFS synthesis of the flow (``make synth``, ``scripts/count_cells.tcl``) on the RTL of the trial
+synthesis with only the parameter changed. Later RTL changes moved the count, and the README gives the count of the present RTL.

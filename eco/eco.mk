@@ -1,5 +1,9 @@
 # Engineering change 1: STATUS.OVERRUN write-one-to-clear, ID revision 2
 
+# These rules ran as mk/eco.mk in the build at commit d93b34a, where rtl/
+# held release 1.2's design and the patches below applied to it. The present
+# build includes none of this folder, and CI runs none of it.
+
 ECO_NAME := eco1
 ECO_BUILD := $(CURDIR)/build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src

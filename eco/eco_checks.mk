@@ -1,5 +1,7 @@
 # Own checks and views of the change
 
+# Part of the build at commit d93b34a, as mk/eco_checks.mk, beside eco.mk.
+
 # Name the change's outputs relative to the checkout, as the release's
 # defaults name its own. The flow and eco.mk name them by absolute path, so a
 # check that takes one as a prerequisite matches no rule and never starts a stage.
