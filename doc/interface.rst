@@ -70,7 +70,7 @@ an input to an output, except that ``test_mode`` holds ``pwr_sw_req`` at 1.
    * - ``vrd_data[63:0]``
      - out
      - ``clk_pix``
-     - verdict, held until the next one
+     - verdict, held until the next one, 0 after a pixel reset
    * - ``clk_ahb``
      - in
      -
@@ -158,7 +158,8 @@ is 1 at the rising edge of ``clk_pix`` that comes 6,400 cycles after the edge th
 window's content and the switched domain's state. Verdicts leave in the order of their end marks.
 
 Up to four verdicts can be pending at once, which is only possible when the sender breaks the rule above. An end mark that
-arrives while four verdicts are pending is not answered, and sets ``STATUS.OVERRUN``.
+arrives while four verdicts are pending is not answered, and sets ``STATUS.OVERRUN``. An end mark at the edge where the oldest
+of four pending verdicts has ``vrd_valid`` = 1 is answered, and so is one at either of the two edges before it.
 
 .. list-table:: Verdict fields, ``vrd_data``
    :header-rows: 1
@@ -267,9 +268,13 @@ Response timing
    * - register read
      - OKAY after one wait state
    * - template or feature access
-     - OKAY or ERROR after the pixel-domain handshake, typically 6 to 10 ``clk_ahb`` cycles
+     - OKAY after the pixel-domain handshake, with 9 to 12 wait states, or 10 to 13 directly behind another template or
+       feature access. A refusal by the pixel domain is the two-cycle ERROR after 5 to 9 wait states.
    * - refused access
      - two-cycle ERROR: ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, then both 1
+
+The wait states of template and feature accesses hold at the specified clock periods and include one synchronizer that
+resolves an edge late.
 
 These accesses are refused at once with the two-cycle ERROR, and have no effect:
 
@@ -279,10 +284,12 @@ These accesses are refused at once with the two-cycle ERROR, and have no effect:
 - a template or feature access while ``STATUS.PIX_READY`` or ``STATUS.SW_ON`` reads 0.
 
 A template or feature access that is accepted crosses to the pixel domain. It ends with ERROR and has no effect when, at the
-``clk_pix`` edge where the pixel domain takes it, a check is running (``CHECK_BUSY``, from the end mark of a window whose check
-starts to that window's verdict) or the switched domain is not on. It also ends with ERROR, with an unknown effect for a write, when the pixel domain or the switched
-domain goes into reset or off while it is pending. In every other case a read returns the stored word and a write stores it.
-Every accepted template or feature write clears ``CTRL.TABLES_LOADED`` and marks the window in progress, if any, as unchecked.
+``clk_pix`` edge where the pixel domain takes it, ``CHECK_BUSY`` is 1 (from the end mark of a window that meets the checked
+rule there to that window's verdict, also when its check never starts) or the switched domain is not on. It also ends with
+ERROR, with an unknown effect for a write, when the pixel domain or the switched domain goes into reset or off while it is
+pending. In every other case a read returns the stored word and a write stores it.
+Every template or feature write that ends with OKAY clears ``CTRL.TABLES_LOADED`` and marks the window in progress, if any, as
+unchecked.
 
 Registers
 ~~~~~~~~~
@@ -323,15 +330,15 @@ Registers
    * - 0x18
      - ``VERDICT_LO``
      - RO
-     - bits 31:0 of the last verdict that left ``vrd_data``
+     - bits 31:0 of the last verdict that left ``vrd_data``. Reset 0.
    * - 0x1C
      - ``VERDICT_HI``
      - RO
-     - bits 63:32 of the last verdict
+     - bits 63:32 of the last verdict. Reset 0.
    * - 0x20
      - ``SEARCH_CYCLES``
      - RO
-     - [12:0] number of template points issued in the last check that finished (5,760)
+     - [12:0] number of template points issued in the last check that finished (5,760). Reset 0.
    * - 0x24
      - ``VERDICT_COUNT``
      - RO
@@ -342,9 +349,11 @@ data phase, which already includes a register write whose data phase ended as th
 
 ``STATUS`` fields come from the pixel domain through synchronizers, so they are two to three ``clk_ahb`` cycles late.
 ``PIX_READY`` is 1 once the pixel domain is out of reset. ``SW_ON`` is 1 while the switched domain is on, out of reset and not
-isolated. ``CHECK_BUSY`` is 1 from the end mark of a window whose check starts to that window's verdict. ``POWER_FAULT`` is 1 after
-the board dropped ``pwr_sw_ack`` while ``pwr_sw_req`` stood and after the acknowledge had been seen, until you clear
-``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark was left unanswered. In revision 1 it stays 1 until the next pixel reset.
+isolated. ``CHECK_BUSY`` is set at the end mark of every window that meets the checked rule there and stays 1 until that
+window's verdict, also when the switched domain goes off before the check starts. Template and feature accesses are refused
+meanwhile. ``POWER_FAULT`` is 1 after the board dropped ``pwr_sw_ack`` while ``pwr_sw_req`` stood and after the acknowledge
+had been seen, until you clear ``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark was left unanswered. In revision 1 it
+stays 1 until the next pixel reset.
 
 In revision 2 a pixel reset still clears ``OVERRUN``, and so does a write to ``STATUS`` with bit 4 set, while the pixel domain
 keeps running and the windows in flight keep their verdicts. A write to ``STATUS`` ends with OKAY and no wait state. Bits 3 to 0
@@ -367,12 +376,12 @@ in any case. ``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-do
 (``CHECK_BUSY`` = 1) does not affect the check or its verdict.
 
 ``TABLES_LOADED`` tells the pixel domain that the template and feature banks are valid. Write 1 to set it after you have loaded
-them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every accepted template
-or feature write and whenever ``STATUS.SW_ON`` falls. The pixel domain takes a new set only from a 0 to 1 change that it sees
-after the last switched reset, so a stale 1 never enables checks on tables that a power cycle lost.
+them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every template or
+feature write that ends with OKAY and whenever ``STATUS.SW_ON`` falls. The pixel domain takes a new set only from a 0 to 1
+change that it sees after the last switched reset, so a stale 1 never enables checks on tables that a power cycle lost.
 
 ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES`` and ``VERDICT_COUNT`` are updated together by a handshake from the pixel domain,
-about ten ``clk_ahb`` cycles after each ``vrd_valid``. ``SEARCH_CYCLES`` changes only at verdicts of checked windows.
+within 48 ns of the edge at which ``vrd_valid`` is 1. ``SEARCH_CYCLES`` changes only at verdicts of checked windows.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -405,6 +414,10 @@ Power control
      - a fall of ``pwr_sw_ack`` while the request stands closes isolation on the third ``clk_pix`` edge after the fall, then
        powers down as above and sets ``STATUS.POWER_FAULT``
 
+With the switched domain off, a write of 1 to ``CTRL.POWER_ON`` raises ``pwr_sw_req`` on the fourth to sixth rising ``clk_pix``
+edge after the ``clk_ahb`` edge that ends the write's data phase, within 42 ns of that edge. A write of 0 while the domain is on
+closes isolation on the fourth to sixth edge, counted the same way.
+
 The board must keep ``VDD_SW`` in its range for at least 100 ns after it drops ``pwr_sw_ack``. After a fault the domain stays off
 until you write ``CTRL.POWER_ON`` to 0 and then to 1. A new power-up starts only after ``pwr_sw_ack`` has fallen. A request to
 power down takes effect at once, also during a check, and the window being checked then leaves unchecked. After every power-up
@@ -429,7 +442,9 @@ reset on the second rising edge of its clock after its pin rises.
        resets the switched domain and drops ``pwr_sw_req``. After the release the power controller powers up again if
        ``CTRL.POWER_ON`` is 1. The window banks, template and feature banks are not cleared, but the next power-up makes them
        unknown. A pending template or feature access ends with ERROR once ``STATUS.PIX_READY`` reads 0. The sender must abandon any
-       verdict it is waiting for.
+       verdict it is waiting for. A verdict reaches ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES`` and ``VERDICT_COUNT`` only
+       if ``rst_pix_n`` is asserted 28 ns or more after the edge at which its ``vrd_valid`` is 1, with verdicts spaced as the
+       pixel protocol requires. An earlier assertion may lose it, and the registers then keep the verdict before it.
    * - ``rst_ahb_n``
      - 40 ns (4 ``clk_ahb`` cycles)
      - clears every register to its reset value, which clears ``CTRL.POWER_ON`` and so powers the switched domain down. The pixel
@@ -437,12 +452,14 @@ reset on the second rising edge of its clock after its pin rises.
        with an OKAY response (wait states). In the first cycle after the release ``ahb_hreadyout`` is 0 and ``ahb_hresp`` 1, and in
        the second both are 1, so that any transfer whose data phase the reset caught, IDLE included, ends with a legal two-cycle
        ERROR. Counting rising ``clk_ahb`` edges after ``rst_ahb_n`` rises, the outputs read 0 and 0 up to the third edge, 0 and 1
-       at the fourth, and 1 and 1 at the fifth. A template or feature access that was pending has an unknown effect.
+       at the fourth, and 1 and 1 at the fifth. Select the block for no address phase at the third or fourth rising ``clk_ahb``
+       edge after ``rst_ahb_n`` rises. A transfer whose address phase is sampled at the fifth edge or later is served normally.
+       A fabric whose HREADY is the block's own ``ahb_hreadyout`` meets this by itself. A template or feature access that was
+       pending has an unknown effect.
 
 The minimum lengths let each reset reach the other clock's synchronizers (three ``clk_ahb`` edges for ``rst_pix_n``, two
 ``clk_pix`` edges for ``rst_ahb_n``). A shorter pulse is still safe: every handshake returns to idle, and an access that was pending
 is either completed or ended with ERROR, never performed twice with different data and never reported OKAY without being performed.
-A transfer that starts in the first cycle after the slave leaves reset is served normally.
 
 Where requests meet
 -------------------
@@ -453,12 +470,13 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - template or feature access during a check
+   * - template or feature access while ``CHECK_BUSY`` is 1, from the end mark of a window that meets the checked rule to its
+       verdict
      - ERROR, no effect
    * - template or feature access while the pixel domain is in reset or the switched domain is off
      - ERROR, no effect
    * - template or feature write during a window (first beat to end mark)
-     - performed; ``TABLES_LOADED`` clears and the window leaves unchecked
+     - performed with OKAY; ``TABLES_LOADED`` clears and the window leaves unchecked
    * - access taken by the pixel domain in the cycle of an end mark
      - order free: either the access is performed and the window leaves unchecked (write) or is checked (read), or it ends
        with ERROR and the window is checked
@@ -468,6 +486,9 @@ Where requests meet
      - order free: the window is checked or not
    * - window whose first beat arrives before the previous verdict
      - window error verdict
+   * - end mark while four verdicts are pending, at the edge where the oldest has ``vrd_valid`` = 1 or at one of the two edges
+       before it
+     - answered with a window error verdict, ``OVERRUN`` not set
    * - power-down request, switched reset or board fault during a check
      - the check's verdict leaves on time, unchecked, with the coarse rotation
    * - power-up completing during a window
@@ -475,9 +496,11 @@ Where requests meet
    * - configuration write during a window
      - applies from the next window
    * - ``pix_window_end`` in the cycle after ``rst_pix_n`` is released at the pin
-     - ignored, since the input stage is still in reset; send the first beat two cycles after the release or later
+     - ignored, since the input stage is still in reset. The first beat that the block takes is one sampled at the third
+       rising ``clk_pix`` edge after ``rst_pix_n`` rises or later.
    * - the check of a window starts
-     - 16 cycles after its end mark, when the coarse rotation is known
+     - 16 cycles after its end mark, when the coarse rotation is known. If the switched domain goes off before then, the check
+       never starts, and ``CHECK_BUSY`` stays 1 until the window's verdict.
    * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4 (revision 2)
      - cleared if the pins sampled the end mark before the write's data phase ended; sets ``OVERRUN`` again if they sampled it
        after the read window (cycle 16, or 30 with an earlier clear in flight); in between the order is free
