@@ -393,10 +393,10 @@ commits the write until its synchronized acknowledge has fallen again. By then t
 ``clk_ahb`` edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after
 that edge is not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to
 idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear,
-at the third ``clk_pix`` edge after the pixel domain leaves reset. A pulse shorter than the minimum can make that answer complete
-the next round, whose own clear then comes after the handshake is idle, at the seventh edge after the release at the latest.
-The reset has already cleared the flag, and with one end mark a cycle the output stage sets ``OVERRUN`` at the seventh edge at
-the earliest, where the set wins, so no overrun can be lost.
+at the third ``clk_pix`` edge after the pixel domain leaves reset. A clear queued behind that round starts only when the
+handshake is idle again, so its clearing edge can come after the first end marks that follow the reset. It still takes effect
+within the read window that the interface gives for a clear with another in flight, so an overrun set inside that window may
+be cleared.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,
 the switched domain's state, ``CHECK_BUSY``, ``POWER_FAULT`` and ``OVERRUN`` into ``clk_ahb``, each from an AON register.
@@ -419,8 +419,9 @@ protocol.
 The pixel domain enables checks from a 0 to 1 change of ``TABLES_LOADED`` that it sees after the last switched reset, and clears
 its own enable at every switched reset, at every closing of isolation and whenever it performs a template or feature write. A
 write that it performs between a window's first beat and its end mark also marks that window unchecked. The registers clear
-``TABLES_LOADED`` when they accept a template or feature access for a write, and that write's own handshake lasts at least 6
-``clk_ahb`` cycles, so the pixel domain always sees the 0 before software can set the bit again.
+``TABLES_LOADED`` with the OKAY answer of a template or feature write. A ``CTRL`` write directly behind it can set the bit
+again two ``clk_ahb`` cycles later, and those two cycles still span two ``clk_pix`` edges, so the pixel domain always sees the 0
+before the next 1.
 
 Power domains
 -------------
@@ -458,9 +459,9 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
    * - **power-up**
      -
      -
-   * - ``CTRL.POWER_ON`` changes to 1, ``pwr_sw_req`` rises
-     - third or fourth after the change
-     - up to 32 ns
+   * - a write of 1 to ``CTRL.POWER_ON``, ``pwr_sw_req`` rises
+     - fourth to sixth after the ``clk_ahb`` edge that ends the write's data phase
+     - within 42 ns
    * - the board brings ``VDD_SW`` into range and raises ``pwr_sw_ack``
      -
      - the board's ramp
@@ -480,7 +481,7 @@ so the controller acts on the third edge after a change of ``pwr_sw_ack``.
      -
      -
    * - isolation closes, the pixel domain's table enable clears
-     - D
+     - D, after a write of 0 to ``CTRL.POWER_ON`` the fourth to sixth after the ``clk_ahb`` edge that ends its data phase
      -
    * - switched reset asserted, last switched clock pulse
      - D + 1
@@ -622,8 +623,8 @@ Modes
      - ``scan_en`` 0, ``test_mode`` 0
    * - ``func_off``
      - as ``func``
-     - as ``func``, the isolation enable at 1, the input gates closed and the switched clock enable at 0, so that only AON paths
-       and the clamped values are timed
+     - as ``func``, isolation closed (``isolation_open`` at 0) and the switched clock enable at 0, so that only AON paths and
+       the clamped values are timed
    * - ``shift``
      - both 40 ns
      - ``scan_en`` 1, ``test_mode`` 1
