@@ -214,6 +214,7 @@ asynchronous. The board must:
 
 - keep ``VDD_AON`` on whenever the block is in use;
 - raise ``pwr_sw_ack`` only while ``pwr_sw_req`` is 1 and ``VDD_SW`` is in its range;
+- hold ``pwr_sw_ack`` at each level for at least two ``clk_pix`` cycles (16 ns);
 - keep ``VDD_SW`` in its range while ``pwr_sw_ack`` is 1, and for at least 100 ns after it drops ``pwr_sw_ack``;
 - after ``pwr_sw_req`` falls, drop ``pwr_sw_ack`` and only then cut ``VDD_SW``, at least 100 ns later;
 - if it has to cut ``VDD_SW`` without a request, drop ``pwr_sw_ack`` at least 100 ns before ``VDD_SW`` leaves its range;
@@ -257,12 +258,13 @@ The block's UPF (``upf/wrasse_pmv.upf``) holds:
   ``VDD_SW`` and their ``VSS`` pins on ``VSS``;
 - the supply states, ``VDD_AON`` on at 1.20 V and ``VDD_SW`` on at 1.20 V or off, and a power state table with ON and SW_OFF;
 - isolation of every output of ``PD_SW`` with a clamp value of 0, placed in ``PD_AON`` and enabled by the power controller's
-  isolation enable;
-- gating of every input of ``PD_SW`` to 0 on the ``PD_AON`` side while the domain is off, enabled with the switched clock.
+  isolation enable.
 
-The clamps and input gates are ordinary AND gates in the RTL (``u_isolation``). The UPF states the strategy that they implement,
-so that a UPF-aware tool accepts them and inserts no cells of its own. There is no power switch, since the board's load switch
-cuts ``VDD_SW``, no retention, and no level shifter, since both rails run at the same voltage.
+The UPF describes the output clamps, which are ordinary AND gates in the RTL (``u_isolation``), so that a UPF-aware tool
+accepts them and inserts no cells of its own. The input gates, which hold every input of ``PD_SW`` at 0 while the domain is off,
+are not in the UPF. They are ordinary AND gates in ``u_isolation`` on the power controller's input-gate enable, which opens with
+the switched clock at power-up and closes one edge after the clock stops at power-down. There is no power switch, since the
+board's load switch cuts ``VDD_SW``, no retention, and no level shifter, since both rails run at the same voltage.
 
 Clocks
 ------
@@ -421,12 +423,13 @@ Resets
      - Release
    * - ``rst_pix_n``
      - 64 ns (8 ``clk_pix`` cycles)
-     - on the second rising ``clk_pix`` edge after the pin rises. Send the first pixel beat two cycles after the release at the
-       pin or later.
+     - on the second rising ``clk_pix`` edge after the pin rises. The first beat that the block takes is one sampled at the third
+       rising ``clk_pix`` edge after ``rst_pix_n`` rises or later.
    * - ``rst_ahb_n``
      - 40 ns (4 ``clk_ahb`` cycles)
-     - on the second rising ``clk_ahb`` edge after the pin rises. A transfer that starts in the first cycle after the slave
-       leaves reset is served.
+     - on the second rising ``clk_ahb`` edge after the pin rises. Select the block for no address phase at the third or fourth
+       rising ``clk_ahb`` edge after ``rst_ahb_n`` rises. A transfer whose address phase is sampled at the fifth edge or later is
+       served normally. A fabric whose HREADY is the block's own ``ahb_hreadyout`` meets this by itself.
    * - switched reset
      - 16 ``clk_pix`` cycles, internal
      - by the power controller at every power-up. It has no pin.
