@@ -6,9 +6,8 @@ an edge template and a set of polarity features, and returns a 64-bit verdict ex
 window's last beat. Software loads the template tables and the configuration over AHB-Lite and controls the switched supply.
 This document gives everything that you can see at the ports and registers.
 
-Two revisions of the block exist, and ``ID`` tells them apart. Revision 1 (``ID`` = 0x504D5601) is release 1.2. Revision 2
-(``ID`` = 0x504D5602) is release 1.3, made from release 1.2 by an engineering change that lets software clear
-``STATUS.OVERRUN`` without a pixel reset. Everything below holds for both revisions unless a revision is named.
+This document describes the block with 32 lanes and ``ID`` = 0x504D5602, in which software can clear ``STATUS.OVERRUN`` without
+a pixel reset.
 
 Ports
 -----
@@ -279,8 +278,7 @@ resolves an edge late.
 These accesses are refused at once with the two-cycle ERROR, and have no effect:
 
 - an unmapped address, ``ahb_hsize`` other than 2, or an address with ``ahb_haddr[1:0]`` other than 0;
-- a write to a read-only register (``ID``, ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES``, ``VERDICT_COUNT``, and in
-  revision 1 ``STATUS``);
+- a write to a read-only register (``ID``, ``VERDICT_LO``, ``VERDICT_HI``, ``SEARCH_CYCLES``, ``VERDICT_COUNT``);
 - a template or feature access while ``STATUS.PIX_READY`` or ``STATUS.SW_ON`` reads 0.
 
 A template or feature access that is accepted crosses to the pixel domain. It ends with ERROR and has no effect when, at the
@@ -305,16 +303,16 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x504D5601 in revision 1, 0x504D5602 in revision 2
+     - 0x504D5602
    * - 0x04
      - ``CTRL``
      - RW
      - [0] ``POWER_ON``: request the switched domain on. [1] ``TABLES_LOADED``: see below. Reset 0.
    * - 0x08
      - ``STATUS``
-     - RO; in revision 2 bit 4 is W1C
-     - [0] ``PIX_READY``, [1] ``SW_ON``, [2] ``CHECK_BUSY``, [3] ``POWER_FAULT``, [4] ``OVERRUN``. In revision 2 a write of 1
-       to bit 4 clears ``OVERRUN``.
+     - RO, bit 4 W1C
+     - [0] ``PIX_READY``, [1] ``SW_ON``, [2] ``CHECK_BUSY``, [3] ``POWER_FAULT``, [4] ``OVERRUN``. A write of 1 to bit 4
+       clears ``OVERRUN``.
    * - 0x0C
      - ``MAG_THRESH``
      - RW
@@ -352,10 +350,9 @@ data phase, which already includes a register write whose data phase ended as th
 isolated. ``CHECK_BUSY`` is set at the end mark of every window that meets the checked rule there and stays 1 until that
 window's verdict, also when the switched domain goes off before the check starts. Template and feature accesses are refused
 meanwhile. ``POWER_FAULT`` is 1 after the board dropped ``pwr_sw_ack`` while ``pwr_sw_req`` stood and after the acknowledge
-had been seen, until you clear ``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark was left unanswered. In revision 1 it
-stays 1 until the next pixel reset.
+had been seen, until you clear ``CTRL.POWER_ON``. ``OVERRUN`` is 1 after an end mark was left unanswered.
 
-In revision 2 a pixel reset still clears ``OVERRUN``, and so does a write to ``STATUS`` with bit 4 set, while the pixel domain
+A pixel reset clears ``OVERRUN``, and so does a write to ``STATUS`` with bit 4 set, while the pixel domain
 keeps running and the windows in flight keep their verdicts. A write to ``STATUS`` ends with OKAY and no wait state. Bits 3 to 0
 and a write of 0 to bit 4 have no effect. The clear travels to the pixel domain by a handshake and takes effect at one
 ``clk_pix`` edge, the clearing edge. An end mark that is left unanswered at the clearing edge or later sets ``OVERRUN`` again,
@@ -501,6 +498,6 @@ Where requests meet
    * - the check of a window starts
      - 16 cycles after its end mark, when the coarse rotation is known. If the switched domain goes off before then, the check
        never starts, and ``CHECK_BUSY`` stays 1 until the window's verdict.
-   * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4 (revision 2)
+   * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4
      - cleared if the pins sampled the end mark before the write's data phase ended; sets ``OVERRUN`` again if they sampled it
        after the read window (cycle 16, or 30 with an earlier clear in flight); in between the order is free

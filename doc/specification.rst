@@ -179,7 +179,7 @@ Units
    * - ``pmv_pixel_bridge``
      - AON
      - ``clk_pix``
-     - pixel-side ends of the handshakes with ``clk_ahb``: memory requests, configuration, status, verdicts and, in revision 2,
+     - pixel-side ends of the handshakes with ``clk_ahb``: memory requests, configuration, status, verdicts and
        the ``OVERRUN`` clear
    * - ``pmv_ahb_slave``
      - AON
@@ -384,7 +384,7 @@ always-on registers without reset before its acknowledge rises. The handshakes c
   the access to the memory port in ``u_sw``;
 - the configuration set, from ``pmv_registers`` to ``pmv_pixel_bridge``, which holds it until a window's first beat;
 - each verdict with its search cycle count, from ``pmv_pixel_bridge`` to ``pmv_registers``;
-- in revision 2, each clear of ``STATUS.OVERRUN``, from ``pmv_registers`` to ``pmv_pixel_bridge``, which clears the flag in
+- each clear of ``STATUS.OVERRUN``, from ``pmv_registers`` to ``pmv_pixel_bridge``, which clears the flag in
   ``pmv_output_stage`` at the edge where it raises its acknowledge (the clearing edge).
 
 The clear's handshake carries no data. Its request rises only when the previous round is idle, so a write of 1 that meets a
@@ -585,7 +585,7 @@ The longest need is 30 ns, and 64 ns covers it with 34 ns to spare.
      - at once, asserted asynchronously
    * - a transfer in its data phase is held in OKAY wait states until the two-cycle ERROR after the release
      - one rising ``clk_ahb`` edge: 10 ns
-   * - the bridge sees the memory and configuration requests (and in revision 2 the ``OVERRUN`` clear request) fall and drops
+   * - the bridge sees the memory and configuration requests (and the ``OVERRUN`` clear request) fall and drops
        its acknowledges, so that the handshakes are idle when the slave leaves reset and no old acknowledge completes a new access
      - two ``clk_pix`` edges to synchronize and a third to act: 24 ns
    * - ``POWER_ON`` = 0 reaching the power controller
