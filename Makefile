@@ -66,7 +66,7 @@ endef
 COMMON_TCL := flow/common.tcl flow/settings/common.tcl
 settings = $(foreach stage,$(1),flow/settings/$(stage).tcl)
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route detail_route eco final gds ir images routed-image ci-flow check test-checks clean-flow FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route detail_route eco lead final gds ir images routed-image ci-flow check test-checks clean-flow FORCE
 
 synth: $(SYNTH_RESULTS)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -78,6 +78,7 @@ cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_global_route.odb
 detail_route: $(FLOW_BUILD)/8_detail_route.odb
 eco: $(FLOW_BUILD)/8_2_eco.odb
+lead: $(FLOW_BUILD)/8_3_lead.odb
 final: $(FLOW_BUILD)/9_final.odb
 gds: $(FLOW_BUILD)/9_final.gds
 
@@ -170,12 +171,20 @@ $(STAMPS)/eco2.sha: $(STAMPS)/eco.sha FORCE
 $(FLOW_BUILD)/8_2_eco.odb: $(STAMPS)/eco2.sha $(FLOW_BUILD)/8_1_eco.odb
 	$(call openroad_stage,eco,ECO_INPUT=8_1_eco ECO_OUTPUT=8_2_eco,eco2)
 
+# SRAM clock lead on the extracted routes: take out the delay cells ahead of
+# an SRAM clock that the rounds left arriving after the switched registers
+$(STAMPS)/lead.sha: $(STAMPS)/eco2.sha FORCE
+	$(call input_stamp,$< flow/sram_lead.tcl flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco lead))
+
+$(FLOW_BUILD)/8_3_lead.odb: $(STAMPS)/lead.sha $(FLOW_BUILD)/8_2_eco.odb
+	$(call openroad_stage,sram_lead,ECO_INPUT=8_2_eco ECO_OUTPUT=8_3_lead)
+
 # Final database, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/eco2.sha FORCE
+$(STAMPS)/final.sha: $(STAMPS)/lead.sha FORCE
 	$(call input_stamp,$< flow/final.tcl $(COMMON_TCL) $(call settings,route))
 
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_2_eco.odb
-	$(call openroad_stage,final)
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha $(FLOW_BUILD)/8_3_lead.odb
+	$(call openroad_stage,final,FINAL_INPUT=8_3_lead)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
