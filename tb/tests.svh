@@ -268,6 +268,10 @@ task automatic test_cases();
   int rotation;
   names = '{"basic", "edges", "runner", "tie", "random", "coarse_wrap"};
   power_up();
+
+  // Run the search width first, so that a narrow search fails here before the later windows reach the failure limit
+  test_search_width();
+
   foreach (names[i]) begin
     load_case(names[i]);
     check_model_against_case();
@@ -340,6 +344,70 @@ task automatic test_lanes();
     if (model_best_lane != lane)
       fail($sformatf("lane %0d: the bench model puts the best candidate at pass %0d lane %0d", lane, model_best_pass,
                      model_best_lane));
+  end
+  check_verdict_registers();
+endtask
+
+// A part drawn at each outer x offset of the search, -LANES/2 and LANES/2-1 at 32 lanes, must be found there with the
+// full score of its own position
+task automatic test_search_width();
+  int offsets [0:1];
+  logic [31:0] thresholds;
+  logic [31:0] word;
+  logic [63:0] verdict;
+  string offset_text;
+  string name;
+  int coarse;
+  int rotation;
+  int y_offset;
+  int full_score;
+  int points;
+  int x;
+  int y;
+  offsets = '{-16, 15};
+
+  // Put T2 at the lowest drawn level, 0x18, so that every drawn point is class 2 or 3 and scores its whole weight
+  thresholds = {8'h00, 8'h60, 8'h18, 8'h10};
+  load_case("basic");
+  load_tables(RESPONSE_MEMORY_OKAY);
+  set_tables_loaded();
+
+  foreach (offsets[n]) begin
+    coarse = random_below(16);
+    rotation = (coarse + random_below(5) + 14) % 16;
+    y_offset = random_below(9) - 4;
+    make_drawn_window(rotation, offsets[n], y_offset, random_below(4), coarse);
+    offset_text = offsets[n] > 0 ? $sformatf("+%0d", offsets[n]) : $sformatf("%0d", offsets[n]);
+
+    // Sum the weights of the template points that land in the window
+    full_score = 0;
+    points = 0;
+    for (int k = 0; k < 128; k++) begin
+      word = case_table[128 * rotation + k];
+      x = 96 + point_dx(word) + offsets[n];
+      y = 64 + point_dy(word) + y_offset;
+      if (x >= 0 && x < 192 && y >= 0 && y < 128) begin
+        full_score += int'(word[26:22]);
+        points++;
+      end
+    end
+    name = $sformatf("search width, drawn at x offset %s y %0d rotation %0d", offset_text, y_offset, rotation);
+    note($sformatf("%s: %0d template points in the window, full score %0d", name, points, full_score));
+    modelled_window(name, thresholds);
+
+    // Hold the bench model to the full score
+    checks++;
+    if (model_score[model_best_pass][model_best_lane] != full_score)
+      fail($sformatf("%s: the bench model gives a best score of %0d, not the full score %0d", name,
+                     model_score[model_best_pass][model_best_lane], full_score));
+
+    // Check the verdict against the drawn offset
+    verdict = last_verdict;
+    checks++;
+    if (!verdict[0] || int'($signed(verdict[19:14])) != offsets[n] || int'(verdict[35:24]) != full_score)
+      fail({$sformatf("search width: part drawn at x offset %s reported at x offset %0d with best score %0d, ",
+                      offset_text, $signed(verdict[19:14]), verdict[35:24]),
+            $sformatf("expected x offset %s with best score %0d", offset_text, full_score)});
   end
   check_verdict_registers();
 endtask
