@@ -142,6 +142,7 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make eco-final eco-gds    # revision 2: patched copy, its synthesis, the netlist difference and the change in build/eco1
     make eco-own-checks eco-views eco-check-views eco-timing eco-image   # the same checks and views on the change
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
+    make search-width test-search-width   # the cases run on the RTL, and failing on a copy with 30 lanes
 
 `make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage` and the same for revision 2
 (`signoff/wrasse_pmv_eco1.toml` on the patched copy), the unit test of revision 2's output stage with its failing mutant, the
