@@ -30,6 +30,15 @@ report_hold_slack
 report_clock_latencies "on the extracted routes"
 set mean [dict get $::clock_means "clk_pix sw"]
 
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,14 +62,14 @@ proc sram_input_slack {inst} {
   return $worst
 }
 
-# Replace the delay cells ahead of each SRAM clock that arrives after the
-# switched registers by clock buffers. An ECO round estimates a delay cell's
-# step before the cell has a wire or a legal place. In run 8 two steps
-# estimated at 0.129 and 0.089 ns came out near 0.7 ns on the routes and left
-# window banks 4 and 5 clocked 0.13 and 0.18 ns after the registers, outside
-# the lead band. Without the cells they read 0.54 ns, above it, so buffers,
-# whose delay a short wire hardly moves, take the lead back into the band one
-# at a time.
+# Take out the delay cells ahead of each SRAM clock that arrives after the
+# switched registers. An ECO round times a delay cell on the extraction, where
+# the new cell's input has no node on the driving net's wire, so the wire's
+# delay to it drops out. In run 8 two cells estimated at 0.129 and 0.089 ns
+# gave about 0.7 ns on the routes and left window banks 4 and 5 clocked 0.13
+# and 0.18 ns after the registers, outside the lead band. The estimate below
+# has the same gap, so it adds back the wire delay that the extraction gave
+# the first delay cell's input.
 set late {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && $mean - [pin_arrival [$inst findITerm A_CLK]] < $::flow(sram_lead_floor)} {
@@ -77,27 +86,23 @@ if {[llength $late] == 0} {
 
 global_route -start_incremental
 remove_fillers
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [[$inst getMaster] getName]
-}
 set removed 0
-set inserted 0
 foreach inst $late {
   set pin [$inst findITerm A_CLK]
   set before [expr {$mean - [pin_arrival $pin]}]
   set leaf [clock_driver [$pin getNet]]
   set leaf_input [$leaf findITerm A]
-
-  # Take out the delay cells
   set cells {}
+  set wire 0.0
   while {1} {
     set driver [clock_driver [$leaf_input getNet]]
     if {$driver == "" || ![string match clkdly_* [$driver getName]]} {
       break
     }
     set delay_net [$leaf_input getNet]
-    set upper [[$driver findITerm A] getNet]
+    set driver_input [$driver findITerm A]
+    set upper [$driver_input getNet]
+    set wire [expr {[pin_arrival $driver_input] - [pin_arrival [driver_pin $upper]]}]
     $leaf_input disconnect
     $leaf_input connect $upper
     lappend cells [[$driver getMaster] getName]
@@ -107,57 +112,12 @@ foreach inst $late {
     }
     incr removed
   }
-  set bare [expr {$mean - [pin_arrival $pin]}]
-
-  # Add buffers ahead of the SRAM's own clock buffer while the lead stays in the band
-  set lead $bare
-  set buffers 0
-  set master [[ord::get_db] findMaster $::flow(sram_lead_buffer)]
-  while {$lead > $::flow(sram_lead_target) && $buffers < 4} {
-    set net [$leaf_input getNet]
-    set name "clklead_[string map {. _ [ _ ] _ \\ ""} [plain_name $inst]]_$buffers"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}[$leaf getLocation]
-    $buffer setOrient [$leaf getOrient]
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $leaf_input disconnect
-    $leaf_input connect $new_net
-    set now [expr {$mean - [pin_arrival $pin]}]
-    if {$now < $::flow(sram_lead_low)} {
-      $leaf_input disconnect
-      $leaf_input connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $new_net
-      break
-    }
-    set lead $now
-    incr buffers
-    incr inserted
-  }
-  puts [format "  %s lead %.3f ns, %.3f without the delay cells (%s), %.3f with %d buffers (estimated), input slack %.3f ns" \
-    [plain_name $inst] $before $bare [expr {[llength $cells] ? [join $cells ,] : "none"}] $lead $buffers \
-    [sram_input_slack $inst]]
+  set after [expr {$mean - [pin_arrival $pin] - $wire}]
+  puts [format "  %s lead %.3f -> %.3f ns (estimated, %.3f ns of wire to the first delay cell), delay cells taken out: %s, input slack %.3f ns" \
+    [plain_name $inst] $before $after $wire [expr {[llength $cells] ? [join $cells ,] : "none"}] \
+    [expr {[sram_input_slack $inst] + $wire}]]
 }
-puts "ECO: $removed clock delay cells taken out, $inserted buffers put in"
-join_new_cells_to_regions
-connect_supplies
-
-# Legalize the new buffers alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+puts "ECO: $removed clock delay cells taken out"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$::env(ECO_OUTPUT).rpt
 report_worst_slack -max
 report_worst_slack -min

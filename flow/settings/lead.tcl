@@ -6,7 +6,3 @@
 # specification's band of 0 to 0.45 ns
 set ::flow(sram_lead_floor) 0.0
 
-# Clock buffer that takes such an SRAM back into the band, one at a time while
-# the lead stays above the low end that the rounds keep, down to the target
-set ::flow(sram_lead_buffer) sg13g2_buf_2
-set ::flow(sram_lead_target) 0.35
