@@ -124,8 +124,40 @@ report_worst_slack -min
 
 # Route the changed clock nets with every other routed wire put back
 route_changed_nets {}
+
+# Repair the antennas of the new routes as the rounds do, with diodes, and
+# route the nets that get one
+for {set pass 1} {$pass <= $::flow(eco_antenna_passes)} {incr pass} {
+  set violations [check_antennas]
+  if {$violations == 0} {
+    break
+  }
+  puts "ECO: $violations antenna nets on the new routes, repair pass $pass"
+  remove_fillers
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  repair_antennas_in_regions -ratio_margin $::flow(eco_antenna_margin) -diode_only
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] != [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  filler_placement $::flow(fill_cells)
+  join_new_cells_to_regions
+  connect_supplies
+  detailed_route -output_drc $::env(REPORTS)/$::env(ECO_OUTPUT)_antenna_drc.rpt -or_seed 1 \
+    -droute_end_iter $::flow(route_iterations) -drc_report_iter_step 10 -verbose 1
+}
 set violations [check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT).rpt]
 if {$violations != 0} {
-  error "$violations antenna nets on the new routes"
+  error "$violations antenna nets on the new routes after $::flow(eco_antenna_passes) repair passes"
 }
 save_stage $::env(ECO_OUTPUT)
