@@ -7,14 +7,8 @@ has two supplies, ``VDD_AON`` for the always-on domain ``PD_AON`` and ``VDD_SW``
 protocols are in the Wrasse-PMV interface document, and the design behind them is in the Wrasse-PMV specification. These notes
 give what you need to place the block on the chip and the board.
 
-Figures marked "release run 6" are measured on the routed database of the sixth pass (see the run record "Sixth pass"), built
-at commit a921593, and on the views and reports that ``make release`` writes from it.
-
-Revision 2 (``ID`` = 0x504D5602) is an engineering change on that database, with the same outline, pins, pin order, taps and
-placement; only 46 cells are added in free sites of the always-on rows along the north edge, and 112 nets are routed again (see
-the run record "Revision 2 on release 1.2"). Its views come from ``make eco-views`` in ``build/eco1/views``. Everything in these
-notes holds for it as measured on release run 6, except the two scan chains that it lengthens (see Scan) and the figures that
-its own sign-off gives, which the README lists.
+Figures marked "run 8" are measured on the routed database of run 8 (see the run record "Run 8: 32 lanes"), built at commit
+COMMIT8, and on the views and reports that ``make release`` writes from it.
 
 Outline and orientation
 -----------------------
@@ -24,16 +18,16 @@ Outline and orientation
    :widths: 30 40 30
 
    * - Item
-     - Value (release run 6)
+     - Value (run 8)
      - Source
    * - outline
-     - 2,925.72 x 1,462.86 um, origin at the south-west corner
+     - 2,933.28 x 1,466.64 um, origin at the south-west corner
      - LEF ``SIZE``, DEF ``DIEAREA``
    * - core
-     - x 20.16 to 2,905.44 um, y 22.68 to 1,440.18 um
+     - x 20.16 to 2,912.64 um, y 22.68 to 1,443.96 um
      - DEF rows
    * - always-on strip (region ``aon``)
-     - full core width, y 1,232.28 to 1,440.18 um
+     - full core width, y 1,232.28 to 1,443.96 um
      - DEF regions
    * - switched region (``sw``)
      - full core width, y 22.68 to 1,232.28 um
@@ -49,7 +43,7 @@ Pins
 ----
 
 Every signal pin is 0.20 um wide and 0.72 um deep, on the outline edge. The positions are pin centres in um from the
-south-west corner, from the LEF view of release run 6. Within a group the bits are not in index order, so take each bit's place
+south-west corner, from the LEF view of run 8. Within a group the bits are not in index order, so take each bit's place
 from the LEF.
 
 .. list-table::
@@ -65,47 +59,47 @@ from the LEF.
      - Metal3
      - ``pix_dir[11:0]``
      - 12
-     - y 1,232.70 to 1,241.94
+     - y 1,236.06 to 1,253.70
    * - west
      - Metal3
      - ``pix_valid``, ``pix_line_start``, ``pix_line_end``, ``pix_window_start``, ``pix_window_end``
      - 5
-     - y 1,258.74 to 1,272.18
+     - y 1,259.58 to 1,275.54
    * - west
      - Metal3
      - ``pix_mag[15:0]``
      - 16
-     - y 1,270.50 to 1,383.90
+     - y 1,273.86 to 1,395.66
    * - east
      - Metal3
-     - ``vrd_data[63:0]``, ``vrd_valid`` (y 1,409.10)
+     - ``vrd_data[63:0]``, ``vrd_valid`` (y 1,348.62)
      - 65
-     - y 1,271.34 to 1,435.98
+     - y 1,252.02 to 1,438.50
    * - north
      - Metal4
-     - ``ahb_*`` (97), ``clk_ahb`` (x 1,010.40), ``rst_ahb_n`` (x 1,052.64)
+     - ``ahb_*`` (97), ``clk_ahb`` (x 1,013.28), ``rst_ahb_n`` (x 1,055.52)
      - 99
-     - x 958.56 to 1,052.64
+     - x 961.44 to 1,055.52
    * - north
      - Metal4
      - ``clk_pix``
      - 1
-     - x 1,468.32
+     - x 1,472.16
    * - north
      - Metal4
-     - ``pwr_sw_req``, ``rst_pix_n``, ``pwr_sw_ack``
+     - ``pwr_sw_ack``, ``pwr_sw_req``, ``rst_pix_n``
      - 3
-     - x 1,492.32 to 1,494.24
+     - x 1,611.36 to 1,613.28
    * - north
      - Metal4
-     - ``scan_out[7:0]`` (bit 0 westmost), ``test_mode``, ``scan_en``
+     - ``scan_out[7:0]`` (bit 0 westmost), ``scan_en``, ``test_mode`` (x 1,949.28)
      - 10
-     - x 1,872.48 to 1,881.12
+     - x 1,878.24 to 1,949.28
    * - north
      - Metal4
      - ``scan_in[7:0]`` (bit 7 westmost)
      - 8
-     - x 2,128.80 to 2,135.52
+     - x 2,134.56 to 2,141.28
    * - north and south
      - TopMetal1
      - ``VSS``, ``VDD_AON``, ``VDD_SW``
@@ -121,7 +115,7 @@ Supplies and taps
 Every supply enters on TopMetal1 pins at fixed fractions of the block's width, measured from its west edge, on both the north and
 the south edge. Each tap is the end of a trunk of two 19 um TopMetal1 lines 2 um apart (40 um overall), which runs to the tap of
 the same net on the opposite edge. A tap's pin shapes are the two lines' ends, 19 x 5 um each, at y 0 to 5 um on the south edge
-and y 1,457.86 to 1,462.86 um on the north edge.
+and y 1,461.64 to 1,466.64 um on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +124,27 @@ and y 1,457.86 to 1,462.86 um on the north edge.
    * - Net
      - Domain
      - Tap fractions
-     - Tap spans, release run 6 (um)
-     - Search-phase power, release run 6 (estimate)
+     - Tap spans, run 8 (um)
+     - Search-phase power, run 8 (estimate)
    * - ``VSS``
      - both
      - 1/8, 7/8
-     - 345.72 to 385.72, 2,540.01 to 2,580.01
-     - 117 mW, 97 mA (93 mA planned)
+     - 346.66 to 386.66, 2,546.62 to 2,586.62
+     - 118 mW, 98 mA (93 mA planned)
    * - ``VDD_AON``
      - ``PD_AON``
      - 1/4, 3/4
-     - 711.43 to 751.43, 2,174.29 to 2,214.29
-     - 24.2 mW, 20 mA (8 mA planned)
+     - 713.32 to 753.32, 2,179.96 to 2,219.96
+     - 23.5 mW, 20 mA (8 mA planned)
    * - ``VDD_SW``
      - ``PD_SW``
      - 3/8, 5/8
-     - 1,077.15 to 1,117.15, 1,808.58 to 1,848.58
-     - 92.7 mW, 77 mA (85 mA planned)
+     - 1,079.98 to 1,119.98, 1,813.30 to 1,853.30
+     - 94.6 mW, 79 mA (85 mA planned)
 
-Both rails are at the same nominal 1.20 V. Neighbouring taps of different nets are 365.7 um apart from centre to centre. The
-search-phase power is the sign-off power analysis of release run 6 over the search phase of the sustained workload, at the
-typical corner. It rests on the kit's typical SRAM models and on activity from a simulation without cell delays, which leaves
+Both rails are at the same nominal 1.20 V. Neighbouring taps of different nets are 366.7 um apart from centre to centre. The
+search-phase power is the sign-off power analysis of run 8 over the search phase of the sustained workload, at the typical
+corner. It rests on the kit's typical SRAM models and on activity from a simulation without cell delays, which leaves
 out glitch power, so treat it as an estimate. The always-on rail draws about two and a half times the plan's figure, so size
 the chip's ``VDD_AON`` feed from the measured value.
 
@@ -160,9 +154,9 @@ than 50 um. This holds for the chip's straps and rings over and around the block
 it draws no TopMetal2.
 
 The block's static drop limit is 2% per rail at 1.25 times search-phase power, which is 1.6% (19.2 mV at 1.20 V) at search-phase
-power, measured from its TopMetal1 pins with ideal supplies at the taps. Release run 6 measured 4.5 mV (0.38%) on ``VDD_AON``,
-5.3 mV (0.44%) on ``VDD_SW`` and 8.9 mV (0.74%) on ``VSS``. The drop of the chip's own grid up to the taps adds to the block's,
-so budget the chip's share separately.
+power, measured from its TopMetal1 pins with ideal supplies at the taps. Run 8 measured 4.0 mV (0.33%) on ``VDD_AON``, 5.7 mV
+(0.47%) on ``VDD_SW`` and 8.7 mV (0.73%) on ``VSS``. The drop of the chip's own grid up to the taps adds to the block's, so
+budget the chip's share separately.
 
 Keep-outs
 ---------
@@ -172,7 +166,7 @@ the block only on TopMetal2. TopMetal2 is free over the entire block, and the GD
 chip's grid and signals may cross it there. Drop TopVia2 over the block only on the tap shapes, because TopMetal1 trunks and mesh
 lines of all three nets lie under the rest of the block and the LEF shows them only as an obstruction.
 
-The block needs no halo for its own rules. In the GDS of release run 6 every device, well and Metal1 shape lies at least 19.9 um
+The block needs no halo for its own rules. In the GDS of run 8 every device, well and Metal1 shape lies at least 19.9 um
 inside the outline, and the margin holds only wires on Metal2 to TopMetal1, most of them the pin connections and the TopMetal1
 trunks. Chip cells may therefore be placed up to the outline. The west, east and north pin groups are dense (0.84 and 0.96 um
 apart), so leave routing room in front of them, for example with a placement blockage of the chip's own choosing along each
@@ -298,12 +292,12 @@ Clocks
 ``clk_pix`` enters at the centre of the north edge and drives the always-on tree along the strip and, through the switched clock
 gate, the switched tree. ``clk_ahb`` enters among the AHB-Lite pins and clocks only always-on registers.
 
-The table gives the insertion delay from each clock pin to the clock pins of the block's registers, in release run 6 with its
+The table gives the insertion delay from each clock pin to the clock pins of the block's registers, in run 8 with its
 extracted parasitics in ``func``. Each arrival is taken midway between the early and the late arrival, so the 5% derate of the
 slow corner cancels. Each cell gives the minimum, mean and maximum arrival, then the skew (maximum less minimum), in ns. Port
 registers are those that capture an input or launch an output of the block's port budgets.
 
-.. list-table:: Clock insertion delay and skew, release run 6 (ns)
+.. list-table:: Clock insertion delay and skew, run 8 (ns)
    :header-rows: 1
    :widths: 12 22 8 20 19 19
 
@@ -315,50 +309,50 @@ registers are those that capture an input or launch an output of the block's por
      - Fast
    * - ``clk_pix``
      - port registers
-     - 110
-     - 3.438 / 3.558 / 3.612, 0.174
-     - 2.159 / 2.268 / 2.311, 0.152
-     - 1.441 / 1.574 / 1.612, 0.171
+     - 111
+     - 3.555 / 3.603 / 3.983, 0.428
+     - 2.271 / 2.299 / 2.516, 0.245
+     - 1.542 / 1.596 / 1.688, 0.146
    * - ``clk_pix``
      - always-on registers
-     - 1,775
-     - 3.527 / 3.576 / 3.626, 0.100
-     - 2.250 / 2.283 / 2.322, 0.072
-     - 1.567 / 1.590 / 1.621, 0.054
+     - 1,778
+     - 3.543 / 3.582 / 3.662, 0.119
+     - 2.261 / 2.290 / 2.361, 0.101
+     - 1.572 / 1.597 / 1.662, 0.089
    * - ``clk_pix``
      - switched registers
-     - 3,517
-     - 3.344 / 3.475 / 3.580, 0.236
-     - 2.098 / 2.183 / 2.266, 0.167
-     - 1.399 / 1.458 / 1.525, 0.127
+     - 3,641
+     - 3.697 / 3.773 / 4.250, 0.553
+     - 2.301 / 2.355 / 2.734, 0.433
+     - 1.519 / 1.559 / 1.873, 0.355
    * - ``clk_pix``
      - all registers
-     - 5,292
-     - 3.344 / 3.509 / 3.626, 0.283
-     - 2.098 / 2.216 / 2.322, 0.223
-     - 1.399 / 1.502 / 1.621, 0.222
+     - 5,419
+     - 3.543 / 3.711 / 4.250, 0.706
+     - 2.261 / 2.334 / 2.734, 0.474
+     - 1.519 / 1.572 / 1.873, 0.355
    * - ``clk_pix``
      - SRAMs
      - 15
-     - 3.123 / 3.271 / 3.371, 0.248
-     - 1.939 / 2.064 / 2.137, 0.198
-     - 1.268 / 1.383 / 1.441, 0.173
+     - 3.455 / 3.623 / 3.749, 0.294
+     - 2.157 / 2.269 / 2.332, 0.175
+     - 1.404 / 1.505 / 1.568, 0.163
    * - ``clk_ahb``
      - port registers
      - 86
-     - 1.319 / 1.350 / 1.423, 0.104
-     - 0.826 / 0.848 / 0.897, 0.071
-     - 0.556 / 0.573 / 0.607, 0.051
+     - 1.351 / 1.390 / 1.447, 0.095
+     - 0.844 / 0.872 / 0.918, 0.074
+     - 0.566 / 0.586 / 0.624, 0.058
    * - ``clk_ahb``
      - all registers
-     - 390
-     - 1.319 / 1.381 / 1.433, 0.114
-     - 0.826 / 0.872 / 0.906, 0.080
-     - 0.556 / 0.591 / 0.615, 0.059
+     - 394
+     - 1.351 / 1.411 / 1.475, 0.123
+     - 0.844 / 0.888 / 0.943, 0.099
+     - 0.566 / 0.601 / 0.647, 0.081
 
 The "all registers" row of ``clk_pix`` combines the always-on and switched rows, with the mean weighted by count. The SRAM clock
 pins are clocked early on purpose, to give their data outputs setup slack. At the slow corner each SRAM leads the mean arrival of
-the switched registers by 0.104 to 0.352 ns (mean 0.204 ns). The worst clock-pin slew is 0.071 ns on ``clk_pix`` and 0.062 ns on
+the switched registers by 0.024 to 0.318 ns (mean 0.150 ns). The worst clock-pin slew is 0.073 ns on ``clk_pix`` and 0.058 ns on
 ``clk_ahb`` at the slow corner.
 
 Timing at the ports
@@ -405,8 +399,8 @@ Timing at the ports
      - 0.0, 10.0 ns, ``shift`` only
 
 Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. Each budget counts from the clock's arrival at one
-reference register of the block, the one nearest the mean arrival of all of that clock's registers (3.509 ns for ``clk_pix``
-and 1.381 ns for ``clk_ahb`` at the slow corner in release run 6). The block's insertion delay is therefore for the chip to
+reference register of the block, the one nearest the mean arrival of all of that clock's registers (3.711 ns for ``clk_pix``
+and 1.411 ns for ``clk_ahb`` at the slow corner in run 8). The block's insertion delay is therefore for the chip to
 balance, and the Liberty views include it in their arcs. Every output leaves a register. The AHB-Lite slave takes ``ahb_hsel``,
 ``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite`` and the decoded address region straight into its ``ahb_hreadyout`` and
 ``ahb_hresp`` registers, which leaves 10 - 4.5 - 0.30 - about 0.3 (flop setup) = about 4.9 ns for that decode inside the block.
@@ -449,7 +443,7 @@ Scan
 ----
 
 The block has eight scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain inverts its data. Each chain
-lies within one power domain and one clock. The lengths are traced in the final netlist of release run 6 by ``make scan-shift``
+lies within one power domain and one clock. The lengths are traced in the final netlist of run 8 by ``make scan-shift``
 (``build/scan_shift/trace.log``), whose shift simulation of that netlist passed on every chain.
 
 .. list-table::
@@ -462,33 +456,33 @@ lies within one power domain and one clock. The lengths are traced in the final 
      - Clock
      - Path
    * - 0
-     - 390 (revision 2: 394)
+     - 394
      - ``PD_AON``
      - ``clk_ahb``
      - AHB slave and registers, with the ``clk_ahb`` ends of the crossings
    * - 1
-     - 888
+     - 889
      - ``PD_AON``
      - ``clk_pix``
      - input stage, histogram, output stage, pixel bridge
    * - 2
-     - 887 (revision 2: 890)
+     - 889
      - ``PD_AON``
      - ``clk_pix``
      - as chain 1, and the power controller
-   * - 3, 5, 7
-     - 703 each
+   * - 3, 4, 6, 7
+     - 728 each
      - ``PD_SW``
      - ``clk_pix``
      - switched registers, in through the input gate and out through the clamp in ``u_isolation``, clocked through the
        switched clock gate
-   * - 4, 6
-     - 704 each
+   * - 5
+     - 729
      - ``PD_SW``
      - ``clk_pix``
      - as chain 3
 
-The chains hold all 5,682 flops. ``build/scan_shift/chains.txt`` lists the flops of each chain in shift order.
+The chains hold all 5,813 flops. ``build/scan_shift/chains.txt`` lists the flops of each chain in shift order.
 
 To shift:
 
@@ -497,8 +491,8 @@ To shift:
 3. Set ``test_mode`` and ``scan_en`` to 1 and keep them static. The power controller then holds isolation open, the switched
    clock on and the switched reset released, and every clock gate stays open.
 4. Run ``clk_pix`` and ``clk_ahb`` at 40 ns (25 MHz). Each chain stays on one clock, so the two clocks need no phase relation.
-5. Drive ``scan_in`` and sample ``scan_out`` within the budgets above. A full load of the longest chain takes 888 cycles
-   (35.5 us).
+5. Drive ``scan_in`` and sample ``scan_out`` within the budgets above. A full load of the longest chain takes 889 cycles
+   (35.6 us).
 
 Only shift is a timed mode of the block. A capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 is not covered by the
 block's constraints.
@@ -547,8 +541,8 @@ Each Liberty mode and corner comes as a pair. ``wrasse_pmv_MODE_CORNER.lib`` is 
 hold checks and clock arcs, and they differ only in their clock-to-output tables, which give the latest and the earliest
 arrival at each output. In OpenSTA you read the late model with ``read_liberty -max`` and the early model with
 ``read_liberty -min``; in other tools you give the early model as the min library of the same corner. If you read the late
-model alone, your hold checks against the block's outputs are optimistic, by up to 1.62 ns at the slow corner on
-``scan_out[7]``.
+model alone, your hold checks against the block's outputs are optimistic, by up to 1.87 ns at the slow corner on
+``scan_out[5]``.
 
 Every arc starts at the block's pin. The models hold no driver, so your timer adds the delay of the chip's own clock tree and
 drivers into each pin, the clock pins included. An input pin's capacitance is the block's own load and does not include the
@@ -556,7 +550,7 @@ drivers into each pin, the clock pins included. An input pin's capacitance is th
 instance without a derate of its own. Each arc is set from flat timing of the block with an ``sg13g2_buf_4`` at every input,
 less the delay that a timer gives that buffer into the pin capacitance. The share of the block's own wire behind a pin, which a
 lumped capacitance cannot show, therefore stays in the arcs. It is largest at ``clk_ahb``, whose pin reaches its first clock
-buffer over about 171 fF of wire, and it is exact only for a driver like ``sg13g2_buf_4``. The
+buffer over about 179 fF of wire, and it is exact only for a driver like ``sg13g2_buf_4``. The
 clock-to-output tables are exact at a load of 20 fF and follow the slope of the block's output buffers around it.
 
 ``make check-views`` reads every view back and compares it with the final database. Both models of a mode and corner are
@@ -584,18 +578,18 @@ SRAM arc rests on -55 C data.
    * - Figure
      - Source
    * - outline, core, regions, pins, taps, obstructions
-     - LEF view and final DEF of release run 6
+     - LEF view and final DEF of run 8
    * - keep-out distances in the margin
-     - GDS view of release run 6, measured by ``scripts/gds_margin.py`` (the nearest shape is ``NWell``, 19.92 um from the west
+     - GDS view of run 8, measured by ``scripts/gds_margin.py`` (the nearest shape is ``NWell``, 19.92 um from the west
        edge)
    * - clock insertion delay, skew, SRAM lead, clock slew
-     - ``make report-clocks`` on release run 6 with its extracted SPEF, in ``build/clock_report``
+     - ``make report-clocks`` on run 8 with its extracted SPEF, in ``build/clock_report``
    * - scan chain lengths
-     - ``make scan-shift`` on the final netlist of release run 6, in ``build/scan_shift``
+     - ``make scan-shift`` on the final netlist of run 8, in ``build/scan_shift``
    * - model against flat timing
-     - ``make check-views`` of release run 6, in ``build/views/checks``
+     - ``make check-views`` of run 8, in ``build/views/checks``
    * - search-phase power, static drop
-     - sign-off power and IR analysis of release run 6 at the typical corner, with the kit's typical SRAM Liberty and activity
+     - sign-off power and IR analysis of run 8 at the typical corner, with the kit's typical SRAM Liberty and activity
        without cell delays (estimate)
    * - planned search-phase currents
      - the specification's IR budget (estimate)
