@@ -7,8 +7,9 @@ has two supplies, ``VDD_AON`` for the always-on domain ``PD_AON`` and ``VDD_SW``
 protocols are in the Wrasse-PMV interface document, and the design behind them is in the Wrasse-PMV specification. These notes
 give what you need to place the block on the chip and the board.
 
-Figures marked "run 8" are measured on the routed database of run 8 (see the run record "Run 8: 32 lanes"), built at commit
-COMMIT8, and on the views and reports that ``make release`` writes from it.
+Figures marked "run 8" are measured on the routed database of run 8 (see the run record "Run 8: 32 lanes"), built at commits
+a4fb01a (synthesis to the second ECO round) and 197e01b (the SRAM lead stage and the final database), and on the views and
+reports that ``make signoff`` with the views writes from it.
 
 Outline and orientation
 -----------------------
