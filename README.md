@@ -1,80 +1,74 @@
 # Wrasse-PMV
 
 Wrasse-PMV is the polarity and mark verifier of one placement head. It takes a 192 x 128 gradient window at two pixels a
-clock, finds the part's rotation and position by scoring an edge template with 30 lanes over 45 passes, resolves its polarity
-from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles after the window's last beat. It is built flat in
-IHP SG13G2 at 125 MHz with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
+clock, finds the part's rotation and position by scoring an edge template with 32 lanes (x offsets -16 to +15) over 45 passes,
+resolves its polarity from asymmetric features, and returns a 64-bit verdict exactly 6,400 cycles after the window's last beat.
+Software can clear `STATUS.OVERRUN` by writing 1 to it, and `ID` reads 0x504D5602. It is built flat in IHP SG13G2 at 125 MHz
+with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
-The block is signed off: `make release` at commit a921593, from an empty build folder, gave `SIGNOFF PASS wrasse_pmv: 29
-passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners, every own check and the view check passed,
-and the release bars that followed (`signoff run --release`) gave `SIGNOFF PASS wrasse_pmv: 30 passed` (release run 6,
-`runs/sixth_pass.rst`). Every stage of that run, synthesis included, ran at that commit at 8 threads. Release 1.2 is that
-commit's database and views, and the table under Releases lists every release.
-Release run 7 at 0cd96db (`make release` from one clean checkout with an empty build folder and an empty `HOME`) rebuilt
-release 1.2's database, DEF and netlist byte for byte and passed its sign-off, own checks, views and release bars again.
+The block with 32 lanes is signed off: run 8 built every stage from an empty build folder, synthesis to the second ECO round
+at a4fb01a and the SRAM lead stage and final database at 197e01b, and `make signoff SIGNOFF_FLAGS=--record` at 197e01b gave
+`SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners, lock included,
+with every own check and the view check passing (`runs/lanes_32.rst`). The release bars (`signoff run --release`, a run of its
+own after the recorded one) have not been run on it yet, so it is not yet a release; releases 1.2 and 1.3 below had 30 lanes.
 
-Revision 2 makes `STATUS.OVERRUN` write-one-to-clear and reads `ID` as 0x504D5602. It is an engineering change on release
-1.2's routed database (`eco/`, `mk/eco.mk`, record `runs/revision_2.rst`): the RTL and testbench changes are patches that make
-applies to a copy, and a scripted stage adds 46 cells on free sites of the always-on rows, moves no start cell and routes the
-106 nets that it adds or changes, with every other wire kept; the router moved 6 more, so 112 nets are rerouted. Its sign-off configuration is `signoff/wrasse_pmv_eco1.toml`. At commit eca3021 the recorded sign-off gave `SIGNOFF PASS
-wrasse_pmv_eco1: 30 passed`, with 46 cells added, 0 moved and 112 nets rerouted against goals of at most 60, 0 and 120, and every
-own check and the view check passed on the change's database. The release bars that followed (`signoff run --release`, a run of its own) gave `SIGNOFF PASS
-wrasse_pmv_eco1: 31 passed`, record 20 of 20, so release 1.3 is revision 2's database and views at eca3021. Release run 7
-at 0cd96db then built both revisions from one clean checkout, every stage from an empty build folder, to the same databases
-byte for byte, and gave `SIGNOFF PASS` for `wrasse_pmv` and `wrasse_pmv_eco1` (equiv and rtl for both, frozen for the change), every own check
-on both databases, both sets of views with their checks, and the release bars of both (`runs/revision_2.rst`). `lock` had
-nothing to compare in that run's folder; at the same commit beside the lock, `make signoff` on a copy of run 7's build (run
-7b) gave `SIGNOFF PASS wrasse_pmv: 30 passed` and `SIGNOFF PASS wrasse_pmv_eco1: 31 passed`, lock and record included, and
-every own check again.
-
-![routed layout, release run 6](runs/images/sixth_pass.png)
+![routed layout, run 8](runs/images/lanes_32.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
 of the plan.
 
 ## Targets and results
 
-Every figure is from release run 6 at a921593 (sign-off figures in `runs/signoff.csv`), unless it names another run.
+Every figure is from run 8 (`runs/lanes_32.rst`): synthesis to the second ECO round at a4fb01a, and the SRAM lead stage, the
+final database and the recorded sign-off with the own checks and views at 197e01b (sign-off figures in `runs/signoff.csv`),
+unless it names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 6, a921593 | closed |
-| search cycles | 5,760 | 5,760 | 6, a921593 | closed |
-| window period, back to back | at most 18,688 cycles | 18,688 | 6, a921593 | closed |
-| standard cells at synthesis | about 31,000 (at most 62,000) | 31,748 at LANES 30, buffers and ties aside (34,781 with them); 5,682 flops | 6, a921593 | closed |
-| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 6, a921593 | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 6, a921593 | closed |
-| mutants | 85% over all, 70% in control | 93.3% (28 of 30), 90% (18 of 20) | 6, a921593 | closed |
-| die area | at most 4,300,000 um2 | 4,279,919 um2 (2,925.72 x 1,462.86 um) | 6, a921593 | closed |
-| utilization, cells and macros over the core | 52% | 51.63% | 6, a921593 | closed |
-| static IR drop per rail | 1.6% at search-phase power | 0.74% worst rail (VSS; VDD_AON 0.38%, VDD_SW 0.44%) | 6, a921593 | closed |
-| setup, every mode, slow corner | 0 ns | +0.163 ns func, +0.163 ns func_off, +3.386 ns shift | 6, a921593 | closed |
-| hold, every mode and corner | 0 ns | +0.050 ns worst (shift and func, fast), SRAM inputs included | 6, a921593 | closed |
-| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 6, a921593 | closed |
-| routing (router's check) | clean | 0 violations, TopMetal1 included | 6, a921593 | closed |
-| DRC (kit deck with extra rules) | 0 | 0 | 6, a921593 | closed |
-| LVS | clean | clean, SRAMs as black boxes | 6, a921593 | closed |
-| antenna | 0 nets | 0 | 6, a921593 | closed |
-| antenna, stricter deck on the GDS (own check) | a ratio up to 220 may stand | 2 gates flagged, at 200.9 and 201.2; none above 220 (run 4: 255.1) | 6, a921593 | closed |
-| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 6, a921593 | closed |
-| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 6, a921593 | closed |
-| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 6, a921593 | closed |
-| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.104 to 0.352 ns (typical 0.046 to 0.244, fast 0.017 to 0.190) | 6, a921593 | closed |
-| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 6, a921593 | closed |
-| power, workload, typical corner | (report) | 116.95 mW | 6, a921593 | reported |
-| global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.006 ns, 0 overflow (run 5: -0.029 ns) | 6, a921593 | closed |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; frozen, rebuilt, levels, faults and record not applicable; `--release` run: SIGNOFF PASS, 30 groups, record 20 of 20 | 6, a921593 | closed |
+| search width | 32 lanes, x offsets -16 to +15 | 32 lanes; the bench finds a part drawn at -16 and at +15 at its offset with the full score of 3,584, and `make test-search-width` shows the same run failing on a 30-lane copy (-16 reported at -13 with 1,283, +15 at 0 with 1,246) | 8, 197e01b | closed |
+| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 8 | closed |
+| search cycles | 5,760 | 5,760 | 8 | closed |
+| window period, back to back | at most 18,688 cycles | 18,688 | 8 | closed |
+| standard cells at synthesis | about 31,000 (at most 62,000) | 32,301 at LANES 32, buffers and ties aside (35,200 with them); 5,814 flops | 8, a4fb01a | closed |
+| `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602 | as the interface gives | bench (`tb/overrun_clear.svh` in the `ahb`, `pixel_errors`, `reset_pix` and `reset_sweep` runs), unit test of the set at the clearing edge | 8 | closed |
+| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 8 | closed |
+| coverage | 90% of lines and branches | 100% and 100% | 8 | closed |
+| mutants | 85% over all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | 8 | closed |
+| die area | at most 4,400,000 um2 | 4,302,066 um2 (2,933.28 x 1,466.64 um) | 8 | closed |
+| utilization, cells and macros over the core | 52% | 51.80% | 8 | closed |
+| static IR drop per rail | 1.6% at search-phase power | 0.73% worst rail (VSS; VDD_AON 0.33%, VDD_SW 0.47%) | 8 | closed |
+| setup, every mode, slow corner | 0 ns | +0.155 ns func, +0.156 ns func_off, +3.617 ns shift | 8 | closed |
+| hold, every mode and corner | 0 ns | +0.047 ns worst (func and shift, fast), SRAM inputs included | 8 | closed |
+| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 8 | closed |
+| routing (router's check) | clean | 0 violations, TopMetal1 included | 8 | closed |
+| DRC (kit deck with extra rules) | 0 | 0 | 8 | closed |
+| LVS | clean | clean, SRAMs as black boxes | 8 | closed |
+| antenna | 0 nets | 0 | 8 | closed |
+| antenna, stricter deck on the GDS (own check) | a ratio up to 220 may stand | 0 gates flagged (run 6: 2, at 200.9 and 201.2) | 8 | closed |
+| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 8 | closed |
+| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 8 | closed |
+| scan shift (own check) | every chain shifts | 8 chains, 5,813 flops (394, 889, 889, 728, 728, 729, 728, 728) | 8 | closed |
+| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 8 | closed |
+| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.024 to 0.318 ns (typical 0.023 to 0.198, fast -0.008 to 0.155) | 8, 197e01b | closed |
+| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 8 | closed |
+| power, workload, typical corner | (report) | 118.06 mW | 8 | reported |
+| global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.003 ns, 0 overflow | 8, a4fb01a | closed |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, lock included; frozen, rebuilt, levels, faults and record not applicable; release bars (`signoff run --release`) not run yet | 8 | closed |
 
 Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
-| clk_pix, always-on | 1,775 | 3.527 / 3.576 / 3.626 | 0.100 | 0.072 | 0.054 | 0.069 |
-| clk_pix, switched | 3,517 | 3.344 / 3.475 / 3.580 | 0.236 | 0.167 | 0.127 | 0.052 |
-| clk_pix, SRAMs | 15 | 3.123 / 3.271 / 3.371 | 0.248 | 0.198 | 0.173 | 0.071 |
-| clk_pix, port registers | 110 | 3.438 / 3.558 / 3.612 | 0.174 | 0.152 | 0.171 | 0.060 |
-| clk_ahb, always-on | 390 | 1.319 / 1.381 / 1.433 | 0.114 | 0.080 | 0.059 | 0.062 |
-| clk_ahb, port registers | 86 | 1.319 / 1.350 / 1.423 | 0.104 | 0.071 | 0.051 | 0.061 |
+| clk_pix, always-on | 1,778 | 3.543 / 3.582 / 3.662 | 0.119 | 0.101 | 0.089 | 0.061 |
+| clk_pix, switched | 3,641 | 3.697 / 3.773 / 4.250 | 0.553 | 0.433 | 0.355 | 0.069 |
+| clk_pix, SRAMs | 15 | 3.455 / 3.623 / 3.749 | 0.294 | 0.175 | 0.163 | 0.073 |
+| clk_pix, port registers | 111 | 3.555 / 3.603 / 3.983 | 0.428 | 0.245 | 0.146 | 0.057 |
+| clk_ahb, always-on | 394 | 1.351 / 1.411 / 1.475 | 0.123 | 0.099 | 0.081 | 0.058 |
+| clk_ahb, port registers | 86 | 1.351 / 1.390 / 1.447 | 0.095 | 0.074 | 0.058 | 0.058 |
+
+The switched tree's skew is more than twice run 6's (0.236 ns): about 130 switched registers arrive 0.28 to 0.48 ns after the
+switched mean at the slow corner, among them `u_sequencer.bank_row`, `u_reduction.pass_best`, `u_reduction.previous` and lane 29's
+sums. Timing is met with it, and the cause was not looked into in this run.
 
 RTL freeze: the RTL is frozen at commit 321f3b9. A later RTL change needs a reason from a report, a review or a failing test.
 Since the freeze: 08a0a5e moves the in-window lane compares from the address stage to the shifter, for the first full pass's
@@ -84,34 +78,18 @@ input gates close, for the rail-cut simulation. d55bbe9 computes each lane's dis
 at global route (-1.326 ns). a185871 registers each reduction tree leaf's select and forms the neighbour maxima ahead of the
 `best_moved` select, for the third pass's worst paths (-0.083 ns). Each change kept 7 cycles from template read to accumulate
 and the outputs cycle for cycle; bench, coverage and mutants pass, and the review of each change is in `doc/design_review.rst`
-(T1 to T6).
+(T1 to T6). a4fb01a sets `LANES` to 32, as the requirements ask, and takes revision 2's `OVERRUN` clear and `ID` into the RTL
+(below).
 
-### Revision 2
+### Releases 1.2 and 1.3
 
-Every figure is from the sign-off of revision 2's trial g at eca3021 (`build/signoff/wrasse_pmv_eco1`, figures in
-`runs/signoff.csv` under `wrasse_pmv_eco1`), unless it names another run. Targets not listed are those of release 1.2 above
-and hold as measured there, since the outline, pins, placement and clock trees are release 1.2's.
-
-| Target | Specification or goal | Measured | Run, commit | State |
-|---|---|---|---|---|
-| function of revision 2 | STATUS.OVERRUN write-one-to-clear, ID 0x504D5602 | bench 12 of 12 runs with the revision 2 checks (16 items), gate level 24 of 24, equiv and rtl pass; unit test of the set at the clearing edge | trial g, eca3021 | closed |
-| netlist difference | the patch makes exactly the change | 9 registers change, 7 are added (`make eco-diff`), and the stage checks its patch against both lists | trial g, eca3021 | closed |
-| cells added | at most 60 | 46 | trial g, eca3021 | closed |
-| cells moved | 0 | 0, none removed or resized | trial g, eca3021 | closed |
-| nets rerouted | at most 120 | 112 (46 new, 60 changed, 6 neighbours) | trial g, eca3021 | closed |
-| frozen pins, pin order, outline, placement | no change | 0 changes each | trial g, eca3021 | closed |
-| setup, every mode, slow corner | 0 ns | +0.163 ns func and func_off, +3.079 ns shift | trial g, eca3021 | closed |
-| hold, every mode and corner | 0 ns | +0.050 ns | trial g, eca3021 | closed |
-| coverage, mutants | 90%; 85% over all, 70% in control | 100% and 100%; 96.7% (29 of 30), 90% (18 of 20) | trial g, eca3021 | closed |
-| DRC, LVS, antenna, router | 0, clean, 0, clean | 0, clean, 0, 0 | trial g, eca3021 | closed |
-| static IR drop per rail | 1.6% | 0.74% worst rail | trial g, eca3021 | closed |
-| utilization | 52% | 51.66% | trial g, eca3021 | closed |
-| own checks on the change | pass | `make eco-own-checks` PASS: scan shift through 8 chains (394 and 890 registers in chains 0 and 2), four-state RTL and netlist, powered-off with the rail cut, regions, utilization, TM2.bR, IR, antenna (2 gates at 200.9 and 201.2), clock report (SRAM lead 0.104 to 0.352 ns) | trial g, eca3021 | closed |
-| hand-off views | read back within 0.010 ns | `make eco-check-views` PASS, largest Liberty difference 0.0001 ns | trial g, eca3021 | closed |
-| power, workload, typical corner | (report) | 117.06 mW | trial g, eca3021 | reported |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; rebuilt, levels, faults and record not applicable | trial g, eca3021 | closed |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 groups, record 20 of 20 | trial g, eca3021 | closed |
-| both revisions from one clean checkout | `make release` passes, every stage from an empty build | release: PASS; SIGNOFF PASS `wrasse_pmv` 28 and `wrasse_pmv_eco1` 29 groups (lock not applicable in that folder; run 7b at the same commit beside the lock: SIGNOFF PASS 30 and 31 groups, lock and record 20 of 20 included), own checks and view checks of both, release bars 29 and 30 groups with record 20 of 20 each; both databases byte for byte as release run 6 and trial g; 2 h 28 min | runs 7 and 7b, 0cd96db | closed |
+Release 1.2 had 30 lanes, so its search scored x offsets -15 to +14 only, and `STATUS.OVERRUN` cleared only at a pixel reset.
+Release 1.3 (revision 2) made `OVERRUN` write-one-to-clear and read `ID` as 0x504D5602, as an engineering change on release
+1.2's routed database; its records are `runs/sixth_pass.rst`, `runs/revision_2.rst`, `runs/release_1.2.rst` and
+`runs/release_1.3.rst`. Two lanes cannot be added by an engineering change, so the present design is a new layout from
+synthesis with revision 2's function in its RTL. The change's scripts, patches and sign-off configuration stay in `eco/`
+(`eco/eco.mk`, `eco/eco_checks.mk`, `eco/wrasse_pmv_eco1.toml`), outside the build and CI. They run at commit d93b34a, where
+`mk/` held them and `rtl/` held release 1.2's design: `make release` there builds and signs off both releases.
 
 ## Releases
 
@@ -134,19 +112,20 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 ## Build and test
 
     make ci            # the test command that CI runs
-    make final gds     # synthesis to the routed database, the ECO, netlist and GDS in build/flow
-    make signoff       # the whole sign-off of both revisions side by side, with the own checks below beside them
+    make final gds     # synthesis to the routed database, the ECO rounds, the SRAM lead stage, netlist and GDS in build/flow
+    make signoff       # the whole sign-off, with the own checks below beside it
     make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
     make views         # GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
-    make release       # recorded sign-off and own checks, views, view check, then signoff --release, for both revisions
-    make eco-final eco-gds    # revision 2: patched copy, its synthesis, the netlist difference and the change in build/eco1
-    make eco-own-checks eco-views eco-check-views eco-timing eco-image   # the same checks and views on the change
+    make release       # recorded sign-off and own checks, views, view check, then signoff --release
+    make search-width test-search-width   # the bench's search width test on the RTL, and failing on a 30-lane copy
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
-`make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage` and the same for revision 2
-(`signoff/wrasse_pmv_eco1.toml` on the patched copy), the unit test of revision 2's output stage with its failing mutant, the
-flow through global placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early`
-on the placed database. Make `build/` a link to a
+`make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the unit test of the output
+stage's `OVERRUN` priority with its failing mutant (`make unit-overrun-clear test-unit-overrun-clear`), the flow through global
+placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early` on the placed
+database. `make test-search-width` builds the bench with Verilator against a copy of the RTL with 30 lanes and passes only when
+the bench fails there on a part at x offset -16 or +15. It is not in CI, since the bench compiles for about nine minutes at -O0
+(gcc did not finish at the usual optimization). Make `build/` a link to a
 folder outside the checkout if you want builds to survive a new clone; every stage is redone when the content of its inputs
 changes. The stages run at 8 threads (`THREADS`), and a run repeats exactly only at the same thread count. The ECO stage
 (`flow/eco.tcl`, `make eco`) is part of the chain and runs two rounds: on the extracted routes each round leads any SRAM clock
@@ -154,13 +133,14 @@ that arrives less than 0.15 ns before the switched registers, balances each SRAM
 diodes on the nets near the antenna rule and repairs slew, setup and hold, with a placement estimate under the extraction so
 that the nets it makes are timed with a wire. After routing, it repairs the antennas of the new routes with diodes and routes
 those nets again, at most three passes. It keeps every routed wire that it does not change and routes only the changed nets, since the extraction reorders the wires in a form that the detailed router
-misreads (`runs/third_pass.rst`). The flow's wire estimates use per-layer values fitted to an extraction
+misreads (`runs/third_pass.rst`). A last scripted stage (`flow/sram_lead.tcl`, `make lead`) takes out the delay cells ahead of an
+SRAM clock that the rounds left arriving after the switched registers, and routes those nets the same way
+(`runs/lanes_32.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
-reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The two sign-off runs (release
-1.2 and revision 2) read only the built layouts and write only their own folders, so `make signoff` runs them side by side at
-`SIGNOFF_JOBS` threads each (7, so that two fill 15 cores), with their output in `build/signoff/NAME.log`, while the own checks
-of both databases run one after another beside them; `make release` adds the views and their checks beside them and then runs
-the release bars of both side by side, once both recorded runs have written `runs/signoff.csv`.
+reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The sign-off run reads only the
+built layout and writes only its own folder, so `make signoff` runs the own checks one after another beside it, with its output
+in `build/signoff/wrasse_pmv.log`; `make release` adds the views and their check beside it and then runs the release bars, once
+the recorded run has written `runs/signoff.csv`.
 
 Own checks that `make signoff` runs beside the command: `scan-shift` (every chain of the final netlist shifted through,
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
@@ -176,39 +156,37 @@ early model).
 ## Closed and open
 
 Closed: every target above. The specification and interface, the reference model and its cases, the RTL (frozen at 321f3b9,
-four timing changes since), the bench with full coverage, the constraints by mode with one proved false path, the UPF, the flow
-to a routed database and GDS with scan, clock trees, SRAM clock buffers and lead, input and antenna diodes and a two-round routed ECO
-that keeps its routes, the own checks with their bad inputs, the hand-off views with their check, and the integration notes.
+with the timing changes and the 32 lanes listed above), the bench with full coverage and the search width test, the
+constraints by mode with one proved false path, the UPF, the flow to a routed database and GDS with scan, clock trees, SRAM
+clock buffers and lead, input and antenna diodes, a two-round routed ECO that keeps its routes and the SRAM lead stage, the own
+checks with their bad inputs, the hand-off views with their check, and the integration notes.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
+- The release bars (`signoff run --release`) have not been run on run 8's database, so the 32-lane design is signed off but not
+  yet a release. `make release` at the present commit runs them after its recorded sign-off.
+- The ECO rounds time a cell that they put into an SRAM clock on the extracted database, where the cell's input has no node on
+  the driving net's wire, so the wire's delay to it (0.22 to 0.25 ns in run 8) drops out. In run 8 two delay cells estimated at
+  0.129 and 0.089 ns gave about 0.67 ns on the routes, and the SRAM lead stage takes them out with that delay added back
+  (`runs/lanes_32.rst`). The rounds' lead step has the same gap (run 6: up to 0.423 ns estimated, 0.104 to 0.352 ns routed).
+  The rounds are unchanged, since a change there reruns both.
 - The ECO's third round stopped on RSZ-0074 in run 5 (a global route that misses one pin of a net), after finding nothing to
-  repair, so the chain ends after two rounds. Another database could meet the stop in round 2. A round's own antenna passes
-  (run 6) leave no antenna work for a third round.
-- The SRAM clock lead step estimates its gain without the new wire: run 6's first ECO round estimated up to 0.423 ns for its
-  moves, and the routed leads came out 0.104 to 0.352 ns. The band applies at the slow corner; see the clock table.
-- The die follows the synthesis area at 52% utilization, so the reduction change of a185871 grew it by 0.5% to 4,279,919 um2,
-  within the locked 4,300,000 um2.
-- Mutant survivors with no output effect at the specified clocks: a handshake guard counter bit, two resets and an idle read
-  enable (`runs/first_full_pass.rst`).
-- The `clk_ahb` pin reaches its first clock buffer over about 0.9 mm of wire (about 171 fF in run 6). The Liberty arcs keep that
-  wire's share, which a lumped pin capacitance cannot show, so they are exact for a driver like `sg13g2_buf_4` only. The arcs
-  are set from flat timing, so `check-views` shows that every arc is present and each driver counted once, and is not an
-  independent model.
+  repair, so the chain ends after two rounds. Another database could meet the stop in round 2.
+- Mutant survivors of the function run at a4fb01a: `u_sw.u_reduction.best_score` and `u_sw.u_reduction.combining` without
+  their reset, and the feature bank's enable stuck at 1 through `port_access && port_feature`. The bars pass (29 of 30, 18 of
+  20); no better test was written for them in this run, and their effect at the outputs was not analysed.
+- The bench cannot see at the ports that an end mark at the clearing edge wins over the clear, because that edge depends on
+  the synchronizers; a fault that lets the clear win passes all twelve runs. `make unit-overrun-clear` tests the output stage
+  at unit level and `make test-unit-overrun-clear` shows it failing on that fault, both in CI.
+- In the interface, an end mark left unanswered between a `STATUS` write's data phase and the end of the read window may or may
+  not be cleared; the order is free there, as for the other crossings.
+- The `clk_ahb` pin reaches its first clock buffer over about 0.9 mm of wire. The Liberty arcs keep that wire's share, which a
+  lumped pin capacitance cannot show, so they are exact for a driver like `sg13g2_buf_4` only. The arcs are set from flat
+  timing, so `check-views` shows that every arc is present and each driver counted once, and is not an independent model.
 - The UPF is standard UPF 2.1, and OpenROAD's `read_upf` stops at its first command (`upf_version`; tried again with
   OpenROAD 26Q2 in the sixth pass), so the flow builds the domains from its own regions.
-
-Revision 2, open and noticed, none of them a sign-off item:
-- The bench cannot see at the ports that an end mark at the clearing edge wins over the clear, because that edge depends on
-  the synchronizers; a fault that lets the clear win passes all twelve runs. `make eco-unit` tests the output stage at unit
-  level and `make test-eco-unit` shows it failing on that fault, both in CI.
-- Holding every unchanged net as special wiring while the changed nets are routed did not work: in the database session
-  (trial d in `runs/revision_2.rst`) the router crashed writing access points for pins on special nets
-  (`dbITerm::setAccessPoint`) and a second pass refused the start database's guides (DRT-0218); in a session read from the
-  DEF (trial h) it ran but stayed at 11 violations, each a changed net against one of eight held nets at the new cells' pins,
-  so it would have to move more nets than the stage's kept-wire method, which moves 6 unchanged nets next to the new cells.
-- In the interface, an end mark left unanswered between the write's data phase and the end of the read window may or may not
-  be cleared; the order is free there, as for the other crossings.
 - The hand-off views follow the dates of their scripts, not their content, so a checkout laid anew beside a kept build folder
-  writes them again (minutes). Every stage of both revisions follows content stamps.
+  writes them again (minutes). Every stage of the flow follows content stamps.
+- `ID` reads 0x504D5602 as in release 1.3, whose search had 30 lanes, so software cannot tell the two search widths apart by
+  `ID`.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.

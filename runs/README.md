@@ -18,3 +18,4 @@
 | revision-2, trial g, release 1.3 | eca3021 | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco1`, own checks, views and their check, `signoff run --release` | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 30 groups, release bars 31 | 46 cells added, 0 moved, 112 nets rerouted, 51.66% | [revision_2.rst](revision_2.rst) |
 | release run 7 | 0cd96db (every stage of both revisions and `make release`, from an empty build folder in a clean clone) | release 1.2 and the change to GDS, whole `signoff run --record` of `wrasse_pmv` and `wrasse_pmv_eco1` side by side, own checks, views and their checks of both, `signoff run --release` of both | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 28 and 29 groups (lock not applicable in the clone's folder), release bars 29 and 30, record 20 of 20 each | both databases equal to release run 6 and trial g byte for byte | [revision_2.rst](revision_2.rst) |
 | run 7b | 0cd96db, in a checkout beside the lock, on a copy of run 7's build | whole `make signoff` of both revisions (the change's difference, stage and final database redone by date, to the same bytes) | +0.163 (func, slow) | met | 0 | +0.050 worst | none | SIGNOFF PASS 30 and 31 groups, lock and record 20 of 20 included; own checks of both pass | as run 7 | [revision_2.rst](revision_2.rst) |
+| run 8, 32 lanes | a4fb01a (synthesis to the second ECO round, from an empty build folder), 197e01b (SRAM lead stage, final database, `make signoff --record` with the views) | GDS, whole `signoff run --record`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 29 groups, lock included | 47,933 cells, 51.80%, die 2,933.28 x 1,466.64 um | [lanes_32.rst](lanes_32.rst) |
