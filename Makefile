@@ -273,52 +273,66 @@ ci-function:
 ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_1_global_place.odb --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off on the final layout, with the project's own checks. The
-# sign-off run reads only the built layout and writes only its own folder, so
-# the own checks run one after another beside it, followed by the steps in
-# SIGNOFF_ALSO. The run's output goes to build/signoff/NAME.log, whose last
-# lines are printed at the end. The own checks run even where the command
-# fails, and make fails if any step did.
+# Whole sign-off on the final layouts, with the project's own checks, for the
+# frozen design and for the change made on its database (mk/eco.mk). Each
+# sign-off run reads only the built layouts and writes only its own folder, so
+# the runs go side by side, each at SIGNOFF_JOBS threads, while the own checks
+# run one after another beside them, followed by the steps in SIGNOFF_ALSO.
+# Each run's output goes to build/signoff/NAME.log, whose last lines are
+# printed at the end. The own checks run even where the command fails, and
+# make fails if any step did.
 OWN_CHECKS := prove-inputs-gate scan-shift four-state-rtl four-state-netlist powered-off check-regions-final \
 	check-utilization check-tm2 report-ir report-antenna report-clocks
-SIGNOFF_JOBS ?= 10
+ECO_SIGNOFF_CONFIG := signoff/wrasse_pmv_eco2.toml
+SIGNOFF_JOBS ?= 7
 SIGNOFF_ALSO ?=
 
-# Run the sign-off: $(1) the extra flags, $(2) the output folder under
-# build/signoff, $(3) the steps to run beside it
+# Run sign-off configurations side by side: $(1) the extra flags, $(2) the
+# configurations and output folders under build/signoff as CONFIG:FOLDER,
+# $(3) the steps to run beside them
 define signoff_beside
-mkdir -p build/signoff; status=0; \
-signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(2) -j $(SIGNOFF_JOBS) $(1) >build/signoff/$(2).log 2>&1 & run=$$!; \
-echo "signoff: $(SIGNOFF_CONFIG) (pid $$run) is running, output in build/signoff/$(2).log"; \
+mkdir -p build/signoff; status=0; runs=""; \
+for pair in $(2); do config=$${pair%%:*}; folder=$${pair##*:}; \
+	signoff run $$config --out build/signoff/$$folder -j $(SIGNOFF_JOBS) $(1) >build/signoff/$$folder.log 2>&1 & \
+	runs="$$runs $$!"; echo "signoff: $$config (pid $$!) is running, output in build/signoff/$$folder.log"; done; \
 for step in $(3); do $(MAKE) --no-print-directory -k $$step || status=1; done; \
-wait $$run || status=1; \
-echo "== last lines of build/signoff/$(2).log"; tail -n 30 build/signoff/$(2).log
+for run in $$runs; do wait $$run || status=1; done; \
+for pair in $(2); do echo "== last lines of build/signoff/$${pair##*:}.log"; tail -n 30 build/signoff/$${pair##*:}.log; done
 endef
 
-.PHONY: signoff own-checks
-signoff: $(FLOW_BUILD)/9_final.gds
-	@$(call signoff_beside,$(SIGNOFF_FLAGS),wrasse_pmv,own-checks $(SIGNOFF_ALSO)); \
+BOTH_CONFIGS := $(SIGNOFF_CONFIG):wrasse_pmv $(ECO_SIGNOFF_CONFIG):wrasse_pmv_eco2
+
+.PHONY: signoff signoff-eco own-checks
+signoff: $(FLOW_BUILD)/9_final.gds $(ECO_FLOW)/9_final.gds eco-src
+	@$(call signoff_beside,$(SIGNOFF_FLAGS),$(BOTH_CONFIGS),own-checks eco-own-checks $(SIGNOFF_ALSO)); \
+	exit $$status
+
+# The change alone, with its own checks beside it
+signoff-eco: $(ECO_FLOW)/9_final.gds eco-src
+	@$(call signoff_beside,$(SIGNOFF_FLAGS),$(ECO_SIGNOFF_CONFIG):wrasse_pmv_eco2,eco-own-checks $(SIGNOFF_ALSO)); \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
-# Release run: the recorded sign-off with the own checks, the hand-off views
-# and their check, then the release bars where signoff/pending lists no open
+# Release run: the recorded sign-off of both designs with the own checks, the
+# change's hand-off views and their check, then the release bars of the
+# change, which is the design handed off, where signoff/pending lists no open
 # item. The command compares a release with the record, so the release bars
-# are a run of their own, after the recorded run has written runs/signoff.csv.
-# Each step runs after a failure too.
+# are a run of their own, after the recorded runs have written
+# runs/signoff.csv. Each step runs after a failure too.
 .PHONY: release
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_ALSO="views check-views" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_ALSO="eco-views eco-check-views" || status=1; \
 	if grep -qv '^[[:space:]]*\(#\|$$\)' signoff/pending; then \
 		echo "release: signoff/pending lists open items, so the release bars are not applied"; status=1; \
 	else \
-		outer=$$status; $(call signoff_beside,--release,release,); \
+		outer=$$status; $(call signoff_beside,--release,$(ECO_SIGNOFF_CONFIG):release_eco2,); \
 		[ $$outer = 0 ] || status=1; \
 	fi; \
 	echo "release: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # The test command of the project
-ci: ci-function unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow ci-early
+ci: ci-function ci-function-eco unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow \
+	ci-early

@@ -1,8 +1,8 @@
-# Revision 2 change on release 1.2's routed database
+# Netlist change on a routed database
 
 source [file join $::env(REPOSITORY) flow common.tcl]
 read_settings route cts eco
-source [file join $::env(REPOSITORY) eco patch.tcl]
+source $::env(ECO_PATCH)
 
 set ::clock_tree_built 1
 load_stage $::env(ECO_START)
@@ -73,8 +73,10 @@ check_patch_against_diff $::env(ECO_DIFF)
 # Place the new cells next to the logic that they join, on free sites of the
 # aon region, where only the fill under them is taken out. No start cell moves.
 place_patch_cells
-connect_patch_registers
-stitch_patch_registers
+if {[llength $::patch_registers] > 0} {
+  connect_patch_registers
+  stitch_patch_registers
+}
 read_wire_patches
 legalize_patch_cells
 check_placement -verbose
@@ -82,7 +84,7 @@ connect_supplies
 
 check_start_cells
 report_patch_places
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_eco1.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_$::env(ECO_OUTPUT).rpt
 
 # Put diodes on the new and changed nets whose global routes come near the
 # antenna rule before they are routed, so that the router runs once. Every
@@ -112,8 +114,8 @@ for {set pass 1} {$pass <= $::flow(eco_antenna_passes)} {incr pass} {
   filler_placement $::flow(fill_cells)
   join_new_cells_to_regions
   connect_supplies
-  detailed_route -output_drc $::env(REPORTS)/eco1_antenna_drc.rpt -or_seed 1 \
+  detailed_route -output_drc $::env(REPORTS)/$::env(ECO_OUTPUT)_antenna_drc.rpt -or_seed 1 \
     -droute_end_iter $::flow(route_iterations) -drc_report_iter_step 10 -verbose 1
 }
-check_antennas -report_file $::env(REPORTS)/antennas_eco1.rpt
+check_antennas -report_file $::env(REPORTS)/antennas_$::env(ECO_OUTPUT).rpt
 save_stage 8_2_eco

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-REGISTER = re.compile(r"^\s*sg13g2_(?:s?df\w+|dl\w+)\s+\\?(\S+)\s*\(", re.M)
+REGISTER = re.compile(r"^\s*sg13g2_(?:s?df\w+|dl[hl]\w+)\s+\\?(\S+)\s*\(", re.M)
 UNPROVEN = re.compile(r"^\s*Unproven \$equiv \S+ \\(\S+)\$_\w+\.D_gold \\\S+\.D_gate$")
 
 

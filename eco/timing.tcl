@@ -25,13 +25,14 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Registers that the change adds or whose next state it changes
-set registers {u_ahb_slave.ahb_hreadyout u_ahb_slave.write_accept u_ahb_slave.ahb_hresp u_ahb_slave.read_wait
-  u_ahb_slave.error_first u_ahb_slave.ahb_hrdata\[0\] u_ahb_slave.ahb_hrdata\[1\] u_ahb_slave.ahb_hrdata\[4\]
-  u_output_stage.overrun u_registers.overrun_clear_queued u_registers.overrun_clear_request
-  u_registers.u_overrun_clear_acknowledge_sync.stage1 u_registers.u_overrun_clear_acknowledge_sync.data_out
-  u_pixel_bridge.u_overrun_clear_request_sync.stage1 u_pixel_bridge.u_overrun_clear_request_sync.data_out
-  u_pixel_bridge.overrun_clear_acknowledge}
+# Registers that the change adds or whose next state it changes, as the
+# netlist difference lists them
+set registers {}
+foreach list {changed.txt added.txt} {
+  set handle [open $::env(ECO_DIFF)/$list]
+  lappend registers {*}[split [string trim [read $handle]] "\n"]
+  close $handle
+}
 puts [format "%-56s %9s %9s %9s" register setup hold scan_hold]
 foreach name $registers {
   set cell ""
@@ -51,7 +52,7 @@ foreach name $registers {
   puts [format "%-56s %9.3f %9.3f %9.3f" $name [get_property $d slack_max] [get_property $d slack_min] \
     [get_property $scd slack_min]]
 }
-set patch_pins [get_pins -quiet eco1_*/*]
+set patch_pins [get_pins -quiet $::env(ECO_OUTPUT)_*/*]
 if {[llength $patch_pins] > 0} {
   report_checks -path_delay max -corner slow -through $patch_pins -format full_clock_expanded -digits 3
   report_checks -path_delay min -corner fast -through $patch_pins -format full_clock_expanded -digits 3

@@ -1,8 +1,6 @@
 # Own checks and views of the change
 
-# Part of the build at commit d93b34a, as mk/eco_checks.mk, beside eco.mk.
-
-# Name the change's outputs relative to the checkout, as the release's
+# Name the change's outputs relative to the checkout, as the frozen design's
 # defaults name its own. The flow and eco.mk name them by absolute path, so a
 # check that takes one as a prerequisite matches no rule and never starts a stage.
 ECO_FINAL = $(patsubst $(CURDIR)/%,%,$(ECO_FLOW))/9_final
@@ -10,8 +8,8 @@ ECO_FINAL = $(patsubst $(CURDIR)/%,%,$(ECO_FLOW))/9_final
 # Point every input and output folder of the checks at the change. The
 # four-state simulation takes the switched cells from the sw region of the
 # database that wrote its netlist, and scan-netlist writes the chains of its
-# database, so both read the change's final database. The release's placed
-# database lacks the new registers, their clock leaves and the new scan order.
+# database, so both read the change's final database. The frozen design's
+# databases lack the change's cells.
 # FLOW_BUILD reaches the OpenROAD sessions only as the save folder of
 # flow/common.tcl, which no check writes to. Overriding it moves the flow's
 # stage rules onto the change's folder, so make warns that eco.mk's rules for
@@ -27,8 +25,8 @@ ECO_CHECK_SETTINGS = FLOW_BUILD=$(ECO_FLOW) \
 
 .PHONY: eco-own-checks eco-views eco-check-views
 
-# Run the release's own checks on the change. The proof's .sby file names the
-# release's sources under rtl/, so it stands for the change only while the
+# Run the frozen design's own checks on the change. The proof's .sby file names the
+# frozen design's sources under rtl/, so it stands for the change only while the
 # patches leave those files alone, and that is checked first. Run eco-views
 # apart from this under -j, since both write the change's SPEF views.
 eco-own-checks:

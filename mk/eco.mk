@@ -1,15 +1,16 @@
-# Engineering change 1: STATUS.OVERRUN write-one-to-clear, ID revision 2
+# Engineering change on the routed database
 
-# These rules ran as mk/eco.mk in the build at commit d93b34a, where rtl/
-# held release 1.2's design and the patches below applied to it. The present
-# build includes none of this folder, and CI runs none of it.
-
-ECO_NAME := eco1
+# rtl/, tb/ and the flow hold the frozen design, whose layout make builds as
+# before. The change's patches apply to a copy of the sources, which is
+# synthesized, compared with the frozen synthesis and made on the frozen final
+# database by a script.
+ECO_NAME := eco2
+ECO_DIR := eco/overrun_reset
 ECO_BUILD := $(CURDIR)/build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_DIFF := $(ECO_BUILD)/diff
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 .PHONY: eco-src
 
@@ -56,9 +57,10 @@ $(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_STAMPS)/synth.sha | $(ECO_SRC)/patched
 	env SYNTH_RESULTS=$(ECO_SYNTH_RESULTS) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/count_cells.tcl 2>&1 \
 		| tee $(ECO_FLOW)/reports/synth_cells.txt
 
-# The change on release 1.2's routed database
+# The change on the frozen routed database
 ECO_OPENROAD = env FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FLOW_SDC) REPORTS=$(ECO_FLOW)/reports THREADS=$(THREADS) \
-	REPOSITORY=$(CURDIR) ECO_START=$(FLOW_BUILD)/9_final.odb ECO_OUTPUT=eco1 ECO_DIFF=$(ECO_DIFF) openroad -no_init -no_splash -exit -threads $(THREADS)
+	REPOSITORY=$(CURDIR) ECO_START=$(FLOW_BUILD)/9_final.odb ECO_OUTPUT=$(ECO_NAME) \
+	ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl ECO_DIFF=$(ECO_DIFF) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: eco-apply
 eco-apply: $(ECO_FLOW)/8_2_eco.odb
@@ -68,7 +70,7 @@ eco-apply: $(ECO_FLOW)/8_2_eco.odb
 # commit beside a kept build folder redoes none of them
 $(ECO_STAMPS)/apply.sha: $(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_DIFF)/changed.txt FORCE
 	$(call input_stamp,$(STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_DIFF)/changed.txt $(ECO_DIFF)/added.txt \
-		eco/apply.tcl eco/patch.tcl eco/def_patches.tcl \
+		eco/apply.tcl eco/procs.tcl $(ECO_DIR)/patch.tcl eco/def_patches.tcl \
 		eco/def_patches.py flow/eco_wires.tcl $(COMMON_TCL) $(call settings,route cts eco))
 
 $(ECO_FLOW)/8_2_eco.odb: $(ECO_STAMPS)/apply.sha $(FLOW_BUILD)/9_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
@@ -107,9 +109,10 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.odb
 .PHONY: eco-timing
 eco-timing: $(ECO_FLOW)/9_final.odb
 	@mkdir -p $(ECO_FLOW)/timing
-	TIMING_DB=$(FLOW_BUILD)/9_final.odb TIMING_NAME=release $(ECO_OPENROAD) eco/timing.tcl 2>&1 \
-		| tee $(ECO_FLOW)/timing/release.log
-	TIMING_DB=$(ECO_FLOW)/9_final.odb TIMING_NAME=eco1 $(ECO_OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_FLOW)/timing/eco1.log
+	TIMING_DB=$(FLOW_BUILD)/9_final.odb TIMING_NAME=frozen $(ECO_OPENROAD) eco/timing.tcl 2>&1 \
+		| tee $(ECO_FLOW)/timing/frozen.log
+	TIMING_DB=$(ECO_FLOW)/9_final.odb TIMING_NAME=$(ECO_NAME) $(ECO_OPENROAD) eco/timing.tcl 2>&1 \
+		| tee $(ECO_FLOW)/timing/$(ECO_NAME).log
 
 # Picture of the routed change with the new cells marked
 .PHONY: eco-image
@@ -119,15 +122,15 @@ eco-image: $(ECO_FLOW)/9_final.odb
 		$(OPENROAD) flow/images.tcl
 	IMAGE_DB=$(ECO_FLOW)/9_final.odb MARKS=$(ECO_FLOW)/images/marks.txt MARKED=$(ECO_MARKED) $(OPENROAD) eco/marks.tcl
 	klayout -zz -r eco/image.py -rd definition=$(ECO_FLOW)/images/routed.def -rd marks=$(ECO_FLOW)/images/marks.txt \
-		-rd picture=$(ECO_FLOW)/eco1.png -rd detail=$(ECO_FLOW)/eco1_detail.png
+		-rd picture=$(ECO_FLOW)/$(ECO_NAME).png -rd detail=$(ECO_FLOW)/$(ECO_NAME)_detail.png
 
-# Cells that the change adds: its gates, clock leaves and registers
-ECO_MARKED := eco1_,u_registers.overrun_clear,u_registers.u_overrun_clear,u_pixel_bridge.overrun_clear,u_pixel_bridge.u_overrun_clear
+# Cells that the change adds
+ECO_MARKED := $(ECO_NAME)_
 
-# Bench, mutants and coverage of revision 2, as CI runs them for release 1.2
+# Bench, mutants and coverage of the change, as CI runs them for the frozen design
 .PHONY: ci-function-eco
 ci-function-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_eco1 -j $(THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(ECO_NAME) -j $(THREADS)
 
 # Netlist difference: the registers that the patched synthesis adds, and those
 # whose next state differs from the frozen synthesis, proved register by
@@ -151,41 +154,11 @@ $(ECO_DIFF)/changed.txt: $(ECO_STAMPS)/diff.sha $(SYNTH_RESULTS)/1_synth.odb $(E
 	python3 eco/diff_report.py --frozen $(SYNTH_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
 		--status $(ECO_DIFF)/status.txt --out $(ECO_DIFF) | tee $(ECO_DIFF)/report.txt
 
-# The output stage's OVERRUN priority at unit level: a set wins over a clear at
-# the same edge, which the bench cannot see at the ports, since the clearing
-# edge depends on the synchronizers. The test must fail on a stage whose clear wins.
-ECO_UNIT := $(ECO_BUILD)/unit
-
-.PHONY: eco-unit test-eco-unit
-eco-unit: eco-src
-	@mkdir -p $(ECO_UNIT)
-	iverilog -g2012 -o $(ECO_UNIT)/overrun_clear.vvp -s overrun_clear_tb eco/tests/overrun_clear_tb.sv \
-		$(ECO_SRC)/rtl/pmv_output_stage.sv
-	vvp -n $(ECO_UNIT)/overrun_clear.vvp | tee $(ECO_UNIT)/overrun_clear.log
-	@grep -q "overrun_clear_tb: PASS" $(ECO_UNIT)/overrun_clear.log
-
-test-eco-unit: eco-src
-	@mkdir -p $(ECO_UNIT)/clear_wins
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-		old = re.search(r'( +)if \(end_valid && full\) begin\n +overrun <= 1.b1;\n +end else if \(overrun_clear\) begin\n +overrun <= 1.b0;\n +end\n', text); \
-		sys.exit('test-eco-unit: the priority was not found') if not old else None; \
-		pad = old.group(1); \
-		new = f'{pad}if (overrun_clear) begin\n{pad}  overrun <= 1\'b0;\n{pad}end else if (end_valid && full) begin\n{pad}  overrun <= 1\'b1;\n{pad}end\n'; \
-		open(sys.argv[2], 'w').write(text.replace(old.group(0), new))" \
-		$(ECO_SRC)/rtl/pmv_output_stage.sv $(ECO_UNIT)/clear_wins/pmv_output_stage.sv
-	iverilog -g2012 -o $(ECO_UNIT)/clear_wins/overrun_clear.vvp -s overrun_clear_tb eco/tests/overrun_clear_tb.sv \
-		$(ECO_UNIT)/clear_wins/pmv_output_stage.sv
-	@if vvp -n $(ECO_UNIT)/clear_wins/overrun_clear.vvp | tee $(ECO_UNIT)/clear_wins/overrun_clear.log \
-		| grep -q "overrun_clear_tb: PASS"; then echo "test-eco-unit: the test passed a stage whose clear wins"; exit 1; fi
-	@grep -q "FAIL: end mark at the clearing edge" $(ECO_UNIT)/clear_wins/overrun_clear.log || \
-		{ echo "test-eco-unit: the test failed without naming the clearing edge"; exit 1; }
-	@echo "test-eco-unit: the test failed on a stage whose clear wins, as it must"
-
 # The difference report and the patch's check against it must fail on bad inputs
 .PHONY: test-eco-diff
 test-eco-diff: $(ECO_DIFF)/changed.txt
 	@mkdir -p $(ECO_DIFF)/cases
-	tclsh eco/tests/patch_check.tcl $(ECO_DIFF)
+	REPOSITORY=$(CURDIR) tclsh $(ECO_DIR)/tests/patch_check.tcl $(ECO_DIFF)
 	sed 's/\.D_gate$$/.D_other/' $(ECO_DIFF)/status.txt > $(ECO_DIFF)/cases/unparsed.txt
 	@if python3 eco/diff_report.py --frozen $(SYNTH_RESULTS)/1_2_yosys.v --patched $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
 		--status $(ECO_DIFF)/cases/unparsed.txt --out $(ECO_DIFF)/cases; then \
