@@ -151,14 +151,14 @@ found, and a window in error is never checked.
 Verdict
 -------
 
-Every ``pix_window_end`` beat received while the pixel domain is out of reset is answered by exactly one verdict, unless four
-verdicts are already pending (see below). ``vrd_valid``
-is 1 at the rising edge of ``clk_pix`` that comes 6,400 cycles after the edge that sampled that ``pix_window_end``, whatever the
-window's content and the switched domain's state. Verdicts leave in the order of their end marks.
+Every ``pix_window_end`` beat received while the pixel domain is out of reset is answered by exactly one verdict, unless it
+meets the condition for an overrun given below. ``vrd_valid`` is 1 at the rising edge of ``clk_pix`` that comes 6,400 cycles
+after the edge that sampled that ``pix_window_end``, whatever the window's content and the switched domain's state. Verdicts
+leave in the order of their end marks.
 
-Up to four verdicts can be pending at once, which is only possible when the sender breaks the rule above. An end mark that
-arrives while four verdicts are pending is not answered, and sets ``STATUS.OVERRUN``. An end mark at the edge where the oldest
-of four pending verdicts has ``vrd_valid`` = 1 is answered, and so is one at either of the two edges before it.
+More than one verdict can be pending only when the sender breaks the rule above. An end mark is not answered, and sets
+``STATUS.OVERRUN``, when four of the verdicts pending at its edge have their ``vrd_valid`` edge three or more ``clk_pix`` edges
+after it.
 
 .. list-table:: Verdict fields, ``vrd_data``
    :header-rows: 1
@@ -483,9 +483,9 @@ Where requests meet
      - order free: the window is checked or not
    * - window whose first beat arrives before the previous verdict
      - window error verdict
-   * - end mark while four verdicts are pending, at the edge where the oldest has ``vrd_valid`` = 1 or at one of the two edges
-       before it
-     - answered with a window error verdict, ``OVERRUN`` not set
+   * - end mark while earlier verdicts are pending
+     - window error verdict, or no verdict and ``OVERRUN`` set when the end mark meets the condition for an overrun under
+       Verdict
    * - power-down request, switched reset or board fault during a check
      - the check's verdict leaves on time, unchecked, with the coarse rotation
    * - power-up completing during a window
