@@ -114,7 +114,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - Software reloaded the tables while a window was arriving. The window was scored partly on the old and partly on the new
        template and still left checked.
      - high
-     - Every accepted template or feature write clears ``TABLES_LOADED`` and marks the window in progress unchecked.
+     - Every template or feature write that ends with OKAY clears ``TABLES_LOADED`` and marks the window in progress, if any,
+       as unchecked.
      - bench ``config``: a table write during a window leaves it unchecked and clears ``TABLES_LOADED``; ``workload``: a reload
        during a window of the sustained run
    * - S2
@@ -143,9 +144,11 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        was lost.
      - high
      - While the slave is in reset ``ahb_hreadyout`` is 0 with OKAY, and the two cycles after the release give the two-cycle
-       ERROR, so that a transfer caught by the reset ends legally.
-     - bench ``reset_ahb``: an IDLE and a register write caught by the reset end with ERROR and no effect, and a transfer in
-       the first cycle after the release is served; ``reset_sweep``
+       ERROR, so that a transfer caught by the reset ends legally. The block must be selected for no address phase at the
+       third or fourth rising ``clk_ahb`` edge after ``rst_ahb_n`` rises. A transfer whose address phase is sampled at the
+       fifth edge or later is served normally.
+     - bench ``reset_ahb``: an IDLE and a register write caught by the reset end with ERROR and no effect, and a register
+       write whose address phase is sampled at the fifth edge is served, with the reads behind it; ``reset_sweep``
    * - S6
      - A template or feature read that met the closing of isolation could return clamped zeros with OKAY.
      - high
