@@ -366,11 +366,14 @@ after the clearing edge. Once the handshake is idle, reads return the pixel doma
 overrun set at or after the clearing edge reads 1 from then on.
 
 Further writes of 1 while a clear is in flight queue one more clear, which starts when the handshake is idle, so the last
-write's clear always takes effect after that write. A clear that is in flight when ``rst_ahb_n`` is asserted may or may not
-take effect, like any other register write that the reset undoes, and the handshake returns to idle. A clear that is in
-flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset, unless its acknowledge was seen first, and ``OVERRUN`` is 0 after that reset
-in any case. ``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check
-(``CHECK_BUSY`` = 1) does not affect the check or its verdict.
+write's clear takes effect after that write unless a pixel reset drops it as described below. A clear that is in flight when
+``rst_ahb_n`` is asserted may or may not take effect, like any other register write that the reset undoes, and the handshake
+returns to idle. A clear that is in flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset,
+unless its acknowledge was seen first. A queued clear is dropped, and a write of 1 is not queued, while ``STATUS.PIX_READY``
+reads 0, since the pixel reset has already cleared ``OVERRUN``. No clear written before the reset clears an overrun after it,
+so an end mark left unanswered after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once the handshake is idle.
+``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check (``CHECK_BUSY`` = 1) does
+not affect the check or its verdict.
 
 ``TABLES_LOADED`` tells the pixel domain that the template and feature banks are valid. Write 1 to set it after you have loaded
 them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every template or

@@ -393,10 +393,11 @@ commits the write until its synchronized acknowledge has fallen again. By then t
 ``clk_ahb`` edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after
 that edge is not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to
 idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear,
-at the third ``clk_pix`` edge after the pixel domain leaves reset. A clear queued behind that round starts only when the
-handshake is idle again, so its clearing edge can come after the first end marks that follow the reset. It still takes effect
-within the read window that the interface gives for a clear with another in flight, so an overrun set inside that window may
-be cleared.
+at the third ``clk_pix`` edge after the pixel domain leaves reset. That clearing edge comes before any end mark after the reset
+can set ``OVERRUN``, since the earliest set is six ``clk_pix`` edges after ``PIX_READY`` rises. The reset has cleared ``OVERRUN``
+itself, so ``pmv_registers`` drops a queued clear, and does not queue a new write of 1, while its synchronized ``PIX_READY``
+is 0. No clear from before the reset therefore reaches an overrun after it. An end mark left unanswered after the release
+sets ``OVERRUN``, which reads 1 once the handshake is idle again.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,
 the switched domain's state, ``CHECK_BUSY``, ``POWER_FAULT`` and ``OVERRUN`` into ``clk_ahb``, each from an AON register.
