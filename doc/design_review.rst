@@ -114,7 +114,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - Software reloaded the tables while a window was arriving. The window was scored partly on the old and partly on the new
        template and still left checked.
      - high
-     - Every accepted template or feature write clears ``TABLES_LOADED`` and marks the window in progress unchecked.
+     - Every template or feature write that ends with OKAY clears ``TABLES_LOADED`` and marks the window in progress, if any,
+       as unchecked.
      - bench ``config``: a table write during a window leaves it unchecked and clears ``TABLES_LOADED``; ``workload``: a reload
        during a window of the sustained run
    * - S2
@@ -143,9 +144,11 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        was lost.
      - high
      - While the slave is in reset ``ahb_hreadyout`` is 0 with OKAY, and the two cycles after the release give the two-cycle
-       ERROR, so that a transfer caught by the reset ends legally.
-     - bench ``reset_ahb``: an IDLE and a register write caught by the reset end with ERROR and no effect, and a transfer in
-       the first cycle after the release is served; ``reset_sweep``
+       ERROR, so that a transfer caught by the reset ends legally. The block must be selected for no address phase at the
+       third or fourth rising ``clk_ahb`` edge after ``rst_ahb_n`` rises. A transfer whose address phase is sampled at the
+       fifth edge or later is served normally.
+     - bench ``reset_ahb``: an IDLE and a register write caught by the reset end with ERROR and no effect, and a register
+       write whose address phase is sampled at the fifth edge is served, with the reads behind it; ``reset_sweep``
    * - S6
      - A template or feature read that met the closing of isolation could return clamped zeros with OKAY.
      - high
@@ -241,10 +244,13 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
        old request, and that write's own clearing edge comes after ``OVERRUN`` reads from its synchronizer again, at the
        seventh edge after the release at the latest.
      - low
-     - No RTL change, because nothing is lost. The output stage is reset by the same pulse, so with a beat on every edge the
-       earliest ``OVERRUN`` set is at the seventh edge after the release, and the set wins there. The specification is to
-       give the third edge after the release for a reset of at least the minimum length and the seventh at the latest for a
-       shorter pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
+     - The output stage is reset by the same pulse, so with a beat on every edge the earliest ``OVERRUN`` set is at the
+       seventh edge after the release, and the set wins there. A pixel reset clears ``OVERRUN`` itself, so ``pmv_registers``
+       drops a queued clear, and queues no new write of 1, while its synchronized ``PIX_READY`` is 0. The round in flight is
+       the only clear that outlasts the reset, and its clearing edge comes no later than that earliest set. An end mark left
+       unanswered after the release sets ``OVERRUN``, which reads 1 after the read window. The specification is to give the
+       third edge after the release for a reset of at least the minimum length and the seventh at the latest for a shorter
+       pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
      - bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
        without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear
 
