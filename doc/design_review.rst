@@ -247,13 +247,15 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The output stage is reset by the same pulse, so with a beat on every edge the earliest ``OVERRUN`` set is at the
        seventh edge after the release, and the set wins there. A pixel reset clears ``OVERRUN`` itself, so ``pmv_registers``
        drops a queued clear, and queues no new write of 1, while its synchronized ``PIX_READY`` and ``OVERRUN`` both
-       read 0. The round in flight is
-       the only clear that outlasts the reset, and its clearing edge comes no later than that earliest set. An end mark left
-       unanswered after the release sets ``OVERRUN``, which reads 1 after the read window. The specification is to give the
+       read 0. The round in flight is the only clear that outlasts the reset, and its clearing edge comes no later than that
+       earliest set. An end mark left unanswered after the release sets ``OVERRUN``, which reads 1 after the read window.
+       The specification is to give the
        third edge after the release for a reset of at least the minimum length and the seventh at the latest for a shorter
        pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
      - bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
-       without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear
+       without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear.
+       ``reset_pix`` also holds ``rst_pix_n`` for 300 ns and 1 us behind two writes of 1 back to back and requires
+       ``OVERRUN`` at 1 after five one-beat windows from the third edge after the release
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the
