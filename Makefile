@@ -266,8 +266,10 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
+# The frozen design and the change side by side, at SIGNOFF_JOBS threads each
+ci-function: eco-src
+	@$(call signoff_beside,--only $(FUNCTION_CHECKS),$(SIGNOFF_CONFIG):function $(ECO_SIGNOFF_CONFIG):function_eco2,); \
+	exit $$status
 
 # Constraints and taps on the placed database
 ci-early: global_place
@@ -334,5 +336,5 @@ release:
 	exit $$status
 
 # The test command of the project
-ci: ci-function ci-function-eco unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow \
+ci: ci-function unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow \
 	ci-early

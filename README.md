@@ -87,9 +87,10 @@ Release 1.2 had 30 lanes, so its search scored x offsets -15 to +14 only, and `S
 Release 1.3 (revision 2) made `OVERRUN` write-one-to-clear and read `ID` as 0x504D5602, as an engineering change on release
 1.2's routed database; its records are `runs/sixth_pass.rst`, `runs/revision_2.rst`, `runs/release_1.2.rst` and
 `runs/release_1.3.rst`. Two lanes cannot be added by an engineering change, so the present design is a new layout from
-synthesis with revision 2's function in its RTL. The change's scripts, patches and sign-off configuration stay in `eco/`
-(`eco/eco.mk`, `eco/eco_checks.mk`, `eco/wrasse_pmv_eco1.toml`), outside the build and CI. They run at commit d93b34a, where
-`mk/` held them and `rtl/` held release 1.2's design: `make release` there builds and signs off both releases.
+synthesis with revision 2's function in its RTL. Revision 2's patches, patch script, sign-off configuration and trials stay in
+`eco/revision_2/`, outside the build and CI. They run at commit d93b34a, where `mk/eco.mk` and `mk/eco_checks.mk` held its
+rules and `rtl/` held release 1.2's design: `make release` there builds and signs off both releases. The same two files now
+hold the rules of change 2 (below), with the stage script and the patch procedures in `eco/` shared by both changes.
 
 ## Releases
 
