@@ -21,6 +21,12 @@ the mend waited for ``PIX_READY`` alone. The two bits reach ``clk_ahb`` through 
 apart, and a write in that edge would then have left the clear idle while ``OVERRUN`` still read the 1 from before the reset,
 so a read behind the write could return it. Waiting for both keeps the clear busy for that edge.
 
+The other requests that ``clk_ahb`` sends into the pixel domain were read in the RTL for the same fault, and none has it. The
+configuration set is sent again after every pixel reset, because the reset restores the defaults and so has not done that
+work. A template or feature access that is waiting when ``PIX_READY`` falls ends with ERROR (``memory_lost`` in
+``pmv_ahb_slave``). Its request level stands until it is answered, and the pixel side answers it after the reset with a
+refusal, since the reset has turned the switched domain off, so no memory is touched for it. ``CTRL.POWER_ON`` and ``TABLES_LOADED`` are levels, not requests.
+
 The block was laid out and signed off (run 8), and the mend adds two gates to one register's next state, so it is made as an
 engineering change on run 8's final database (``build/flow/9_final.odb``). ``rtl/``, ``tb/`` and the flow keep the frozen
 design, the RTL and bench changes are the patches in ``eco/overrun_reset/``, and ``make`` applies them to a copy
