@@ -140,6 +140,10 @@ powered-off with the rail cut, regions, utilization (51.80%), TM2.bR, IR report,
 the clock report (every SRAM clock leads by 0.024 to 0.318 ns at the slow corner, as in run 8) passed, and ``eco-check-views``
 passed on the change's views.
 
+The release bars, ``signoff run signoff/wrasse_pmv_eco2.toml --release`` at 9181104 on the same database, gave ``SIGNOFF PASS
+wrasse_pmv_eco2: 31 passed`` with the record (20 of 20) included, which makes release 1.4 (its release record is
+``runs/release_1.4.rst``).
+
 Not covered: the bench does not reach the edge in which the two synchronized bits differ, so a fault that drops the queued
 clear on ``PIX_READY`` alone passes every run. The new test runs in ``reset_pix`` at one seed, with one drawn reset delay for
 each of the two lengths. The frozen design's sign-off was not run again: its database is run 8's, unchanged, and its recorded

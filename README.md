@@ -6,56 +6,64 @@ resolves its polarity from asymmetric features, and returns a 64-bit verdict exa
 Software can clear `STATUS.OVERRUN` by writing 1 to it, and `ID` reads 0x504D5602. It is built flat in IHP SG13G2 at 125 MHz
 with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
-The block with 32 lanes is signed off: run 8 built every stage from an empty build folder, synthesis to the second ECO round
-at a4fb01a and the SRAM lead stage and final database at 197e01b, and `make signoff SIGNOFF_FLAGS=--record` at 197e01b gave
-`SIGNOFF PASS wrasse_pmv: 29 passed` for `func`, `func_off` and `shift` at the slow, typical and fast corners, lock included,
-with every own check and the view check passing (`runs/lanes_32.rst`). The release bars (`signoff run --release`, a run of its
-own after the recorded one) have not been run on it yet, so it is not yet a release; releases 1.2 and 1.3 below had 30 lanes.
+The design handed off is run 8's layout with change 2, an engineering change on its routed database. A queued `OVERRUN` clear
+is dropped once a pixel reset has cleared `OVERRUN` itself, so that it no longer clears an overrun that comes after the reset
+(`runs/overrun_reset.rst`). `rtl/`, `tb/` and the flow keep the frozen design of run 8, which `make final gds` builds as before,
+and the change's RTL and bench patches in `eco/overrun_reset/` apply to a copy (`mk/eco.mk`). Run 8 built every stage from an
+empty build folder, synthesis to the second ECO round at a4fb01a and the SRAM lead stage and final database at 197e01b, and its
+recorded sign-off at 197e01b gave `SIGNOFF PASS wrasse_pmv: 29 passed` (`runs/lanes_32.rst`). The change's recorded sign-off at
+7764177 (`make signoff-eco SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS wrasse_pmv_eco2: 30 passed` for `func`, `func_off` and
+`shift` at the slow, typical and fast corners, lock and frozen start included, with every own check of the change and its view
+check passing. The release bars (`signoff run signoff/wrasse_pmv_eco2.toml --release`) then gave `SIGNOFF PASS
+wrasse_pmv_eco2: 31 passed`, record included, so this is release 1.4 (commit 9181104, `runs/release_1.4.rst`).
 
-![routed layout, run 8](runs/images/lanes_32.png)
+![routed layout of change 2, its two gates marked](runs/images/overrun_reset.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
 of the plan.
 
 ## Targets and results
 
-Every figure is from run 8 (`runs/lanes_32.rst`): synthesis to the second ECO round at a4fb01a, and the SRAM lead stage, the
-final database and the recorded sign-off with the own checks and views at 197e01b (sign-off figures in `runs/signoff.csv`),
-unless it names another run.
+Every figure is from change 2 (`runs/overrun_reset.rst`), the recorded sign-off of `wrasse_pmv_eco2` at 7764177 on run 8's
+database with the change, with its own checks and views (sign-off figures in `runs/signoff.csv`), unless the row names run 8
+(`runs/lanes_32.rst`: synthesis to the second ECO round at a4fb01a, the SRAM lead stage, final database and its recorded
+sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row that both measure.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| search width | 32 lanes, x offsets -16 to +15 | 32 lanes; the bench finds a part drawn at -16 and at +15 at its offset with the full score of 3,584, and `make test-search-width` shows the same run failing on a 30-lane copy (-16 reported at -13 with 1,283, +15 at 0 with 1,246) | 8, 197e01b | closed |
-| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | 8 | closed |
-| search cycles | 5,760 | 5,760 | 8 | closed |
-| window period, back to back | at most 18,688 cycles | 18,688 | 8 | closed |
-| standard cells at synthesis | about 31,000 (at most 62,000) | 32,301 at LANES 32, buffers and ties aside (35,200 with them); 5,814 flops | 8, a4fb01a | closed |
-| `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602 | as the interface gives | bench (`tb/overrun_clear.svh` in the `ahb`, `pixel_errors`, `reset_pix` and `reset_sweep` runs), unit test of the set at the clearing edge | 8 | closed |
-| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items | 8 | closed |
-| coverage | 90% of lines and branches | 100% and 100% | 8 | closed |
-| mutants | 85% over all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | 8 | closed |
-| die area | at most 4,400,000 um2 | 4,302,066 um2 (2,933.28 x 1,466.64 um) | 8 | closed |
-| utilization, cells and macros over the core | 52% | 51.80% | 8 | closed |
-| static IR drop per rail | 1.6% at search-phase power | 0.73% worst rail (VSS; VDD_AON 0.33%, VDD_SW 0.47%) | 8 | closed |
-| setup, every mode, slow corner | 0 ns | +0.155 ns func, +0.156 ns func_off, +3.617 ns shift | 8 | closed |
-| hold, every mode and corner | 0 ns | +0.047 ns worst (func and shift, fast), SRAM inputs included | 8 | closed |
-| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | 8 | closed |
-| routing (router's check) | clean | 0 violations, TopMetal1 included | 8 | closed |
-| DRC (kit deck with extra rules) | 0 | 0 | 8 | closed |
-| LVS | clean | clean, SRAMs as black boxes | 8 | closed |
-| antenna | 0 nets | 0 | 8 | closed |
-| antenna, stricter deck on the GDS (own check) | a ratio up to 220 may stand | 0 gates flagged (run 6: 2, at 200.9 and 201.2) | 8 | closed |
-| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | 8 | closed |
-| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | 8 | closed |
-| scan shift (own check) | every chain shifts | 8 chains, 5,813 flops (394, 889, 889, 728, 728, 729, 728, 728) | 8 | closed |
-| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | 8 | closed |
-| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.024 to 0.318 ns (typical 0.023 to 0.198, fast -0.008 to 0.155) | 8, 197e01b | closed |
-| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | 8 | closed |
-| power, workload, typical corner | (report) | 118.06 mW | 8 | reported |
+| search width | 32 lanes, x offsets -16 to +15 | 32 lanes; the bench finds a part drawn at -16 and at +15 at its offset with the full score of 3,584, and `make test-search-width` shows the same run failing on a 30-lane copy (-16 reported at -13 with 1,283, +15 at 0 with 1,246); the bench part runs again in change 2 | 8, 197e01b; change 2 | closed |
+| verdict latency | exactly 6,400 cycles | 6,400 (bench and the powered-off simulation of the final netlist) | change 2 | closed |
+| search cycles | 5,760 | 5,760 | change 2 | closed |
+| window period, back to back | at most 18,688 cycles | 18,688 | change 2 | closed |
+| standard cells at synthesis | about 31,000 (at most 62,000) | 32,301 at LANES 32, buffers and ties aside (35,200 with them); 5,814 flops; the change's patched synthesis, which only the netlist comparison and sign-off read, has 32,101 | 8, a4fb01a | closed |
+| `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602 | as the interface gives | bench (`tb/overrun_clear.svh` in the `ahb`, `pixel_errors`, `reset_pix` and `reset_sweep` runs), unit test of the set at the clearing edge | change 2 | closed |
+| `OVERRUN` clear across a pixel reset | an end mark left unanswered after the read window sets `OVERRUN` (interface, `STATUS`) | two clears back to back, `rst_pix_n` held 300 ns and 1 us, five one-beat windows from the third edge after the release: `OVERRUN` reads 1 after the read window (`reset_pix`); the same test on the frozen RTL reads 0 at both lengths | change 2, 7764177 | closed |
+| change 2 on run 8's database | pins, pin order, outline and placement kept; at most 6 cells added, 0 moved, 20 nets rerouted | 0 changes of pins, order, outline or placement; 2 cells added, 0 moved, removed or resized, 5 nets rerouted | change 2, 7764177 | closed |
+| bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items, the new `reset_pix` test included | change 2 | closed |
+| coverage | 90% of lines and branches | 100% and 100% | change 2 | closed |
+| mutants | 85% over all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | change 2 | closed |
+| die area | at most 4,400,000 um2 | 4,302,066 um2 (2,933.28 x 1,466.64 um) | change 2 | closed |
+| utilization, cells and macros over the core | 52% | 51.80% | change 2 | closed |
+| static IR drop per rail | 1.6% at search-phase power | 0.73% worst rail (VSS; VDD_AON 0.33%, VDD_SW 0.47%) | change 2 | closed |
+| setup, every mode, slow corner | 0 ns | +0.155 ns func, +0.156 ns func_off, +3.616 ns shift (run 8: +3.617) | change 2 | closed |
+| hold, every mode and corner | 0 ns | +0.047 ns worst (func and shift, fast), SRAM inputs included | change 2 | closed |
+| recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | change 2 | closed |
+| routing (router's check) | clean | 0 violations, TopMetal1 included | change 2 | closed |
+| DRC (kit deck with extra rules) | 0 | 0 | change 2 | closed |
+| LVS | clean | clean, SRAMs as black boxes | change 2 | closed |
+| antenna | 0 nets | 0 | change 2 | closed |
+| antenna, stricter deck on the GDS (own check) | a ratio up to 220 may stand | 0 gates flagged (run 6: 2, at 200.9 and 201.2) | change 2 | closed |
+| rail cut of review finding R3 (own check) | every input of `u_sw` at 0 and no clock edge before the rail may go | passes on the final netlist | change 2 | closed |
+| powered-off simulation (own check) | verdict at 6,400 cycles, coarse rotation, checked = 0, no unknown output | passes on the final netlist | change 2 | closed |
+| scan shift (own check) | every chain shifts | 8 chains, 5,813 flops (394, 889, 889, 728, 728, 729, 728, 728) | change 2 | closed |
+| TM2.bR on the GDS (own check) | 5 um where it applies | no TopMetal2 in the GDS | change 2 | closed |
+| SRAM clock lead (own check) | 0 to 0.45 ns at the slow corner | 0.024 to 0.318 ns (typical 0.023 to 0.198, fast -0.008 to 0.155) | change 2 | closed |
+| hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | change 2 | closed |
+| power, workload, typical corner | (report) | 118.06 mW | change 2 | reported |
 | global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.003 ns, 0 overflow | 8, a4fb01a | closed |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, lock included; frozen, rebuilt, levels, faults and record not applicable; release bars (`signoff run --release`) not run yet | 8 | closed |
+| full sign-off | SIGNOFF PASS | change 2: SIGNOFF PASS, 30 groups, lock and frozen included; rebuilt, levels, faults and record not applicable. Run 8 (frozen design, 197e01b): SIGNOFF PASS, 29 groups. Release bars of change 2 at 9181104: SIGNOFF PASS, 31 groups, record 20 of 20 | change 2, 7764177 | closed |
 
-Clock trees (`make report-clocks`, extracted parasitics, one corner a session), in ns:
+Clock trees (`make report-clocks` on change 2, extracted parasitics, one corner a session; run 8 gave the same figures), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
@@ -95,14 +103,16 @@ hold the rules of change 2 (below), with the stage script and the patch procedur
 ## Releases
 
 A release is the database and hand-off views that one commit gives in a release run (`make release` from that commit). The
-repository has no tags, so you find a release by its commit in the table below. Each release has its run record, and release
-1.2 also has a release record with its worst paths and its power by group and domain (`make release-record`).
+repository has no tags, so you find a release by its commit in the table below. Each release has its run record, and releases
+1.2 to 1.4 also have a release record with their worst paths and their power by group and domain (`make release-record`).
+Release 1.4 is the present one.
 
 | Release | Commit | Release run | What changed |
 |---|---|---|---|
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
 | 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. Release run 7 (`make release` at 0cd96db from an empty build folder) rebuilt this database and its views byte for byte (GDS and SPEF but for their time stamps) and passed again. |
+| 1.4 | 9181104 | change 2 on run 8: `runs/lanes_32.rst`, `runs/overrun_reset.rst`, record `runs/release_1.4.rst` | 32 lanes (x offsets -16 to +15) with revision 2's function in the RTL, a new layout from synthesis (run 8), and change 2 on its routed database: a queued `OVERRUN` clear is dropped once a pixel reset has cleared `OVERRUN`; 2 cells added, none moved, 5 nets rerouted. The recorded sign-off of the change (7764177) and its release bars (9181104) ran as runs of their own; the frozen design's recorded sign-off is run 8's at 197e01b, not run again, so no single `make release` made this release. |
 
 ## Tools
 
@@ -113,15 +123,20 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
 ## Build and test
 
     make ci            # the test command that CI runs
-    make final gds     # synthesis to the routed database, the ECO rounds, the SRAM lead stage, netlist and GDS in build/flow
-    make signoff       # the whole sign-off, with the own checks below beside it
-    make own-checks    # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
-    make views         # GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
-    make release       # recorded sign-off and own checks, views, view check, then signoff --release
+    make final gds     # the frozen design: synthesis to the routed database, the ECO rounds, the SRAM lead stage, netlist and GDS in build/flow
+    make eco-diff      # change 2: the patched copy's synthesis and its netlist difference from the frozen one
+    make eco-gds       # change 2 on build/flow/9_final.odb, with its final database, netlist and GDS in build/eco2/flow
+    make signoff       # the whole sign-off of both designs side by side, with the own checks of both beside them
+    make signoff-eco   # the change's sign-off alone, with its own checks
+    make own-checks eco-own-checks   # scan shift, four-state, region, utilization, TM2.bR, IR, antenna and clock reports
+    make eco-views     # the change's GDS, LEF, late and early Liberty (func and func_off, three corners), netlists, SPEF, SDC, UPF
+    make release       # recorded sign-off of both and own checks, the change's views and view check, then its signoff --release
+    make eco-timing eco-image test-eco-diff   # the change's timing before and after, its picture, its checks on bad inputs
     make search-width test-search-width   # the bench's search width test on the RTL, and failing on a 30-lane copy
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
-`make ci` runs `signoff run signoff/wrasse_pmv.toml --only lock,design,bench,mutants,coverage`, the unit test of the output
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/wrasse_pmv.toml` (the frozen design) and
+`signoff/wrasse_pmv_eco2.toml` (the change) side by side, the unit test of the output
 stage's `OVERRUN` priority with its failing mutant (`make unit-overrun-clear test-unit-overrun-clear`), the flow through global
 placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early` on the placed
 database. `make test-search-width` builds the bench with Verilator against a copy of the RTL with 30 lanes and passes only when
@@ -138,10 +153,13 @@ misreads (`runs/third_pass.rst`). A last scripted stage (`flow/sram_lead.tcl`, `
 SRAM clock that the rounds left arriving after the switched registers, and routes those nets the same way
 (`runs/lanes_32.rst`). The flow's wire estimates use per-layer values fitted to an extraction
 (`scripts/fit_layer_rc.py`). Settings are split by stage in `flow/settings/`, and each stage is stamped with the files that it
-reads. `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`. The sign-off run reads only the
-built layout and writes only its own folder, so `make signoff` runs the own checks one after another beside it, with its output
-in `build/signoff/wrasse_pmv.log`; `make release` adds the views and their check beside it and then runs the release bars, once
-the recorded run has written `runs/signoff.csv`.
+reads. Change 2 is made by `eco/apply.tcl` with `eco/overrun_reset/patch.tcl`: it checks its edits against the netlist
+difference, puts each new cell on fill in the `aon` region without moving a start cell, and routes the changed nets with every
+other wire kept. `make signoff SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`. Each sign-off run reads only the
+built layout and writes only its own folder, so `make signoff` runs both side by side (`SIGNOFF_JOBS` threads each) and the own
+checks one after another beside them, with the output in `build/signoff/wrasse_pmv.log` and `wrasse_pmv_eco2.log`; `make
+release` adds the change's views and their check beside them and then runs the change's release bars, once the recorded runs
+have written `runs/signoff.csv`.
 
 Own checks that `make signoff` runs beside the command: `scan-shift` (every chain of the final netlist shifted through,
 Verilator), `four-state-rtl`, `four-state-netlist` and `powered-off` (Icarus, the last with every switched cell driving X and the
@@ -157,14 +175,27 @@ early model).
 ## Closed and open
 
 Closed: every target above. The specification and interface, the reference model and its cases, the RTL (frozen at 321f3b9,
-with the timing changes and the 32 lanes listed above), the bench with full coverage and the search width test, the
-constraints by mode with one proved false path, the UPF, the flow to a routed database and GDS with scan, clock trees, SRAM
-clock buffers and lead, input and antenna diodes, a two-round routed ECO that keeps its routes and the SRAM lead stage, the own
-checks with their bad inputs, the hand-off views with their check, and the integration notes.
+with the timing changes and the 32 lanes listed above, and change 2 as a patch), the bench with full coverage, the search width
+test and the queued clear across a long pixel reset, the constraints by mode with one proved false path, the UPF, the flow to a
+routed database and GDS with scan, clock trees, SRAM clock buffers and lead, input and antenna diodes, a two-round routed ECO
+that keeps its routes and the SRAM lead stage, change 2 on the routed database with its own sign-off, the own checks with their
+bad inputs, the hand-off views with their check, and the integration notes.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
-- The release bars (`signoff run --release`) have not been run on run 8's database, so the 32-lane design is signed off but not
-  yet a release. `make release` at the present commit runs them after its recorded sign-off.
+- The bench does not reach the `clk_ahb` edge in which the synchronized `PIX_READY` and `OVERRUN` differ after a pixel reset,
+  so a fault that drops the queued clear on `PIX_READY` alone passes every run; the reason for waiting for both is in the
+  change's comment and run record. The new test runs in `reset_pix` at one seed, with one drawn reset delay for each of its two
+  lengths.
+- `make ci` took 1,349 s on a clean clone of 9181104 with an empty `HOME` (`env -i`), over the 20-minute aim: the function
+  checks of the frozen design and of the change run side by side, each with its own mutants and coverage (one alone took
+  about 18 minutes at 8 threads).
+- The frozen design's sign-off was not run again for change 2: its database is run 8's, unchanged, and its recorded sign-off is
+  run 8's at 197e01b. `make signoff` and `make release` run both.
+- Documents: the interface's read window of a clear (cycle 16, or 30 with another in flight) is not reached when `rst_pix_n`
+  holds the round in flight past it (`OVERRUN` reads 0 there either way); the interface's rule for the checked flag still says
+  "accepted" template or feature write where the clear of `TABLES_LOADED` now says "ends with OKAY"; review row S4 says every
+  end mark out of reset is answered, without the overrun condition; review row U3 uses "release" both for the pin and for the
+  pixel domain leaving reset. None was changed in this run.
 - The ECO rounds time a cell that they put into an SRAM clock on the extracted database, where the cell's input has no node on
   the driving net's wire, so the wire's delay to it (0.22 to 0.25 ns in run 8) drops out. In run 8 two delay cells estimated at
   0.129 and 0.089 ns gave about 0.67 ns on the routes, and the SRAM lead stage takes them out with that delay added back
