@@ -168,7 +168,8 @@ rail cut of review finding R3), `check-regions-final` (R9), `check-utilization` 
 with a diode counted only where it joins below the layer, on the GDS: it lists every flagged gate and fails on one above
 the ratio of 220 that may stand; `test-report-antenna` shows it failing on a gate at 255.1 and on unreadable reports) and
 `report-clocks` (insertion and skew per clock and group at each corner, failing on an SRAM clock lead outside 0 to 0.45 ns at
-the slow corner). `make views check-views` builds the hand-off views and reads each back against the final database
+the slow corner). `make eco-views eco-check-views` builds the hand-off views of change 2 (`make views check-views` those of the
+frozen design) and reads each back against the final database
 (`test-check-views` shows it failing on a moved LEF pin, a changed Liberty arc, a changed early clock-to-output arc and a missing
 early model).
 
@@ -203,9 +204,10 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   The rounds are unchanged, since a change there reruns both.
 - The ECO's third round stopped on RSZ-0074 in run 5 (a global route that misses one pin of a net), after finding nothing to
   repair, so the chain ends after two rounds. Another database could meet the stop in round 2.
-- Mutant survivors of the function run at a4fb01a: `u_sw.u_reduction.best_score` and `u_sw.u_reduction.combining` without
-  their reset, and the feature bank's enable stuck at 1 through `port_access && port_feature`. The bars pass (29 of 30, 18 of
-  20); no better test was written for them in this run, and their effect at the outputs was not analysed.
+- Mutant survivors of the function runs at a4fb01a and of change 2 at 7764177 (the same three): `u_sw.u_reduction.best_score`
+  and `u_sw.u_reduction.combining` without their reset, and the feature bank's enable stuck at 1 through `port_access &&
+  port_feature`. The bars pass (29 of 30, 18 of 20); no better test was written for them, and their effect at the outputs was
+  not analysed.
 - The bench cannot see at the ports that an end mark at the clearing edge wins over the clear, because that edge depends on
   the synchronizers; a fault that lets the clear win passes all twelve runs. `make unit-overrun-clear` tests the output stage
   at unit level and `make test-unit-overrun-clear` shows it failing on that fault, both in CI.
