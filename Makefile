@@ -336,5 +336,5 @@ release:
 	exit $$status
 
 # The test command of the project
-ci: ci-function unit-overrun-clear test-unit-overrun-clear prove-inputs-gate test-report-antenna ci-flow \
-	ci-early
+ci: ci-function unit-overrun-clear test-unit-overrun-clear unit-registers test-unit-registers prove-inputs-gate \
+	test-report-antenna ci-flow ci-early

@@ -370,9 +370,8 @@ write's clear takes effect after that write unless a pixel reset drops it as des
 ``rst_ahb_n`` is asserted may or may not take effect, like any other register write that the reset undoes, and the handshake
 returns to idle. A clear that is in flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset,
 unless its acknowledge was seen first. A queued clear is dropped, and a write of 1 is not queued, while ``STATUS.PIX_READY``
-and ``OVERRUN`` both read 0, since the pixel reset has already cleared ``OVERRUN``. No clear written before the reset clears
-an overrun after it, so an end mark left unanswered after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once
-the handshake is idle.
+reads 0, since the pixel reset has already cleared ``OVERRUN``. No clear written before the reset clears an overrun after it,
+so an end mark left unanswered after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once the handshake is idle.
 ``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check (``CHECK_BUSY`` = 1) does
 not affect the check or its verdict.
 

@@ -396,8 +396,8 @@ idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a
 at the third ``clk_pix`` edge after the pixel domain leaves reset. That clearing edge comes before any end mark after the reset
 can set ``OVERRUN``, since the earliest set is six ``clk_pix`` edges after ``PIX_READY`` rises. The reset has cleared ``OVERRUN``
 itself, so ``pmv_registers`` drops a queued clear, and does not queue a new write of 1, while its synchronized ``PIX_READY``
-and ``OVERRUN`` both read 0. The two can arrive one ``clk_ahb`` edge apart, and waiting for both keeps the clear busy until
-a read returns the reset's 0. No clear from before the reset therefore reaches an overrun after it. An end mark left unanswered after the release
+is 0. ``PIX_READY`` and ``OVERRUN`` are reset together and reach ``clk_ahb`` at most one edge apart, and a write masks the
+read in its own cycle, so no read after a dropped write returns the 1 from before the reset. No clear from before the reset therefore reaches an overrun after it. An end mark left unanswered after the release
 sets ``OVERRUN``, which reads 1 once the handshake is idle again.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,

@@ -17,13 +17,13 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the change is made on the signed-off layout of the frozen design: new cells go into free sites, and no start cell moves"
 
 # Targets of the change, from the netlist difference: one register whose next
-# state changes, rectified by two gates, and a diode on each of the four nets
-# that they make or join should the antenna repair want one. Five nets change,
-# and the router may move neighbouring nets to reach the new pins, as it moved
-# 6 to 9 nets within 25 um of the 46 cells of the earlier change.
+# state changes, rectified by one gate, and a diode on each of the three nets
+# that the gate joins should the antenna repair want one. The router may move
+# neighbouring nets to reach the new pins, as it moved 6 to 9 nets within 25 um
+# of the 46 cells of the earlier change.
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 4
 
 [[goal]]
 figure = "cells_moved"
