@@ -10,10 +10,10 @@ give what you need to place the block on the chip and the board.
 Figures marked "run 8" are measured on the routed database of run 8 (see the run record "Run 8: 32 lanes"), built at commits
 a4fb01a (synthesis to the second ECO round) and 197e01b (the SRAM lead stage and the final database), and on the views and
 reports that ``make signoff`` with the views writes from it. The views that you receive are those of change 2, an engineering
-change on that database that adds two gates to the ``OVERRUN`` clear in ``PD_AON`` and moves no cell, pin or outline (see the
+change on that database that adds one gate to the ``OVERRUN`` clear in ``PD_AON`` and moves no cell, pin or outline (see the
 run record "Change 2: the queued OVERRUN clear across a pixel reset"). Its clock report, scan chains, power, static drop and
-view check were run again on it and gave the figures below. The keep-out distances were not measured again, since the two
-gates take the place of fill cells inside a core row.
+view check were run again on it and gave the figures below. The keep-out distances were not measured again, since the
+gate takes the place of fill cells inside a core row.
 
 Outline and orientation
 -----------------------

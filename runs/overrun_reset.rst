@@ -15,11 +15,22 @@ read window. The new bench test (``queued_clear_across_long_reset`` in the ``res
 and the same at 1 us in cycle 106.
 
 The mend is in ``pmv_registers``: the queued clear is dropped, and a write of 1 is not queued, while the synchronized
-``PIX_READY`` and ``OVERRUN`` both read 0. The reset has then cleared ``OVERRUN`` itself, and an overrun is set six ``clk_pix``
-edges after ``PIX_READY`` rises at the earliest, so a dropped clear leaves no overrun from before its write. The first form of
-the mend waited for ``PIX_READY`` alone. The two bits reach ``clk_ahb`` through one synchronizer but can resolve one edge
-apart, and a write in that edge would then have left the clear idle while ``OVERRUN`` still read the 1 from before the reset,
-so a read behind the write could return it. Waiting for both keeps the clear busy for that edge.
+``PIX_READY`` reads 0. The reset has then cleared ``OVERRUN`` itself, and an overrun is set six ``clk_pix`` edges after
+``PIX_READY`` rises at the earliest, so a dropped clear leaves no overrun from before its write. ``PIX_READY`` and ``OVERRUN``
+are reset together and reach ``clk_ahb`` through one synchronizer, at most one edge apart, and a write masks the read in its
+own cycle, so no read after a dropped write returns the 1 from before the reset. The unit test ``make unit-registers``
+(``eco/overrun_reset/tests/registers_tb.sv``) drives the register block alone: two clears back to back ahead of a pixel reset
+of 30 and 100 cycles must start one round only, and a write in the edge where the two bits differ must read 0 from its cycle
+on. ``make test-unit-registers`` shows it failing on the frozen block (a second round after the reset) and on a copy whose busy
+flag leaves out the write (``STATUS.OVERRUN read 1 in 1 of 60 cycles from cycle 0 after the write``).
+
+A first form of the change waited for ``PIX_READY`` and ``OVERRUN`` both at 0, with an OR of the two bits ahead of the AND
+gate, on the argument that a write in the edge where the bits differ could otherwise leave a read returning the 1 from before
+the reset. It was laid out (2 cells added, 5 nets rerouted) and signed off, ``SIGNOFF PASS wrasse_pmv_eco2: 30 passed`` at
+7764177, and its release bars passed at 9181104 (31 groups, record 20 of 20). The unit test then showed that the OVERRUN term
+changed no read, since the write's own cycle is masked and the next one already reads the reset's 0, so the argument was
+false and the term only started one more harmless round. The change was made again in the form above (00834f2), and every
+figure below is of that form unless it says otherwise.
 
 The other requests that ``clk_ahb`` sends into the pixel domain were read in the RTL for the same fault, and none has it. The
 configuration set is sent again after every pixel reset, because the reset restores the defaults and so has not done that
@@ -27,7 +38,7 @@ work. A template or feature access that is waiting when ``PIX_READY`` falls ends
 ``pmv_ahb_slave``). Its request level stands until it is answered, and the pixel side answers it after the reset with a
 refusal, since the reset has turned the switched domain off, so no memory is touched for it. ``CTRL.POWER_ON`` and ``TABLES_LOADED`` are levels, not requests.
 
-The block was laid out and signed off (run 8), and the mend adds two gates to one register's next state, so it is made as an
+The block was laid out and signed off (run 8), and the mend adds one gate to one register's next state, so it is made as an
 engineering change on run 8's final database (``build/flow/9_final.odb``). ``rtl/``, ``tb/`` and the flow keep the frozen
 design, the RTL and bench changes are the patches in ``eco/overrun_reset/``, and ``make`` applies them to a copy
 (``mk/eco.mk``). The change has its own sign-off configuration, ``signoff/wrasse_pmv_eco2.toml``, with the frozen start and its
@@ -55,21 +66,20 @@ status without its counts.
 The patch
 ---------
 
-``eco/overrun_reset/patch.tcl`` puts an ``sg13g2_or2_1`` (``eco2_clear_kept``) on the two synchronizer outputs
-``u_registers.u_status_sync.data_out[0]`` and ``[4]``, and an ``sg13g2_and2_1`` between the old next-state net of
-``u_registers.overrun_clear_queued`` and its D pin. It shares the procedures of the first change (``eco/procs.tcl``) and runs
-in its stage script (``eco/apply.tcl``). Each gate takes the nearest run of fill in the ``aon`` region whose rows around it are
-at least half fill::
+``eco/overrun_reset/patch.tcl`` puts an ``sg13g2_and2_1`` between the old next-state net of
+``u_registers.overrun_clear_queued`` and its D pin, with ``u_registers.u_status_sync.data_out[0]`` (PIX_READY) on its other
+input. It shares the procedures of the first change (``eco/procs.tcl``) and runs in its stage script (``eco/apply.tcl``). The
+gate takes the nearest run of fill in the ``aon`` region whose rows around it are at least half fill::
 
-    ECO: 2 cells added, 0 of them registers
-    ECO: 2 new cells put on fill, 4 fill cells taken out
-    ECO: kept wires of 47089 nets put back, 3 changed or removed nets left to route
-    ECO: detailed route took 238 s
+    ECO: 1 cells added, 0 of them registers
+    ECO: 1 new cells put on fill, 2 fill cells taken out
+    ECO: kept wires of 47090 nets put back, 2 changed or removed nets left to route
+    ECO: detailed route took 222 s
 
-The detailed router routed the two new nets and the three nets that gained or lost a pin with every other wire kept, with one
-violation after its first pass and none after its second. The antenna check found no net. The stage took 446 s at 8 threads.
+The detailed router routed the new net and the two nets that gained or lost a pin with every other wire kept, with one
+violation after its first pass and none after its second. The antenna check found no net. The stage took 421 s at 8 threads.
 
-Timing on the flow's own extraction (``make eco-timing``), setup at the slow corner and hold at the fast corner, in ns:
+Timing on the flow's own extraction (``eco/timing.tcl``), setup at the slow corner and hold at the fast corner, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -85,37 +95,37 @@ Timing on the flow's own extraction (``make eco-timing``), setup at the slow cor
      - +0.043
    * - ``u_registers.overrun_clear_queued``, setup at D
      - +7.094
-     - +6.962
+     - +6.969
    * - ``u_registers.overrun_clear_queued``, hold at D
      - +0.265
-     - +0.309
+     - +0.307
 
 Sign-off
 --------
 
 ``make signoff-eco THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record SIGNOFF_ALSO="eco-views eco-check-views"`` ran at
-7764177 on this database from 07:15 to 08:29 UTC, with the change's own checks and views beside it::
+00834f2 on this database from 09:30 to 10:41 UTC, with the change's own checks and views beside it::
 
-    PASS  frozen       4 of 4 items passed, 250 s
-    PASS  bench        16 of 16 items passed, 828 s
-    PASS  gatesim      24 of 24 items passed, 1298 s
-    PASS  mutants      2 of 2 items passed, 1564 s
-    PASS  drc          3 of 3 items passed, 4369 s
+    PASS  frozen       4 of 4 items passed, 261 s
+    PASS  bench        16 of 16 items passed, 1009 s
+    PASS  gatesim      24 of 24 items passed, 1251 s
+    PASS  mutants      2 of 2 items passed, 1422 s
+    PASS  drc          3 of 3 items passed, 3844 s
     PASS  goals        9 of 9 items passed, 0 s
     SIGNOFF PASS wrasse_pmv_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The frozen check found no change of pins, pin order, outline or placement. Its figures and the goals: 2 cells added (at most
-6), 0 moved, removed or resized, and 5 nets rerouted (at most 20).
+The frozen check found no change of pins, pin order, outline or placement. Its figures and the goals: 1 cell added (at most
+4), 0 moved, removed or resized, and 3 nets rerouted (at most 20).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 8 (``wrasse_pmv``, 197e01b)
-     - Change 2 (``wrasse_pmv_eco2``, 7764177)
+     - Change 2 (``wrasse_pmv_eco2``, 00834f2)
    * - setup, slow: func, func_off, shift (ns)
      - +0.155, +0.156, +3.617
-     - +0.155, +0.156, +3.616
+     - +0.155, +0.156, +3.617
    * - hold, worst (ns)
      - +0.047
      - +0.047
@@ -137,14 +147,13 @@ The frozen check found no change of pins, pin order, outline or placement. Its f
 
 Own checks of the change (``eco-own-checks``): scan shift through 8 chains (5,813 flops), four-state RTL and netlist,
 powered-off with the rail cut, regions, utilization (51.80%), TM2.bR, IR report, the stricter antenna deck (0 gates flagged) and
-the clock report (every SRAM clock leads by 0.024 to 0.318 ns at the slow corner, as in run 8) passed, and ``eco-check-views``
-passed on the change's views.
+the clock report (every SRAM clock leads by 0.024 to 0.318 ns at the slow corner, as in run 8, and every insertion and skew
+within 0.0001 ns of run 8's) passed, and ``eco-check-views`` passed on the change's views, with Liberty within 0.0001 ns of
+flat timing.
 
-The release bars, ``signoff run signoff/wrasse_pmv_eco2.toml --release`` at 9181104 on the same database, gave ``SIGNOFF PASS
-wrasse_pmv_eco2: 31 passed`` with the record (20 of 20) included, which makes release 1.4 (its release record is
-``runs/release_1.4.rst``).
+RELEASE_PARAGRAPH
 
-Not covered: the bench does not reach the edge in which the two synchronized bits differ, so a fault that drops the queued
-clear on ``PIX_READY`` alone passes every run. The new test runs in ``reset_pix`` at one seed, with one drawn reset delay for
-each of the two lengths. The frozen design's sign-off was not run again: its database is run 8's, unchanged, and its recorded
-sign-off is run 8's at 197e01b.
+Not covered: the bench cannot move the synchronized ``PIX_READY`` and ``OVERRUN`` apart, so the edge in which they differ is
+tested at unit level only. The new bench test runs in ``reset_pix`` at one seed, with one drawn reset delay for each of the two
+lengths. The frozen design's sign-off was not run again: its database is run 8's, unchanged, and its recorded sign-off is run
+8's at 197e01b.

@@ -40,7 +40,7 @@ wrasse_pmv_eco2,bench_search_cycles,5760
 wrasse_pmv_eco2,bench_search_end_ns,455852
 wrasse_pmv_eco2,bench_search_start_ns,406892
 wrasse_pmv_eco2,bench_window_cycles,18688
-wrasse_pmv_eco2,cell_area_um2,793040
+wrasse_pmv_eco2,cell_area_um2,793031
 wrasse_pmv_eco2,core_area_um2,4.11102e+06
 wrasse_pmv_eco2,die_area_um2,4.30207e+06
 wrasse_pmv_eco2,excepted_endpoints,3189
@@ -48,8 +48,8 @@ wrasse_pmv_eco2,exceptions,21
 wrasse_pmv_eco2,hold_slack_ns,0.046925
 wrasse_pmv_eco2,max_delays_ns,18
 wrasse_pmv_eco2,period_ns,8
-wrasse_pmv_eco2,power_mw,118.06
+wrasse_pmv_eco2,power_mw,118.059
 wrasse_pmv_eco2,setup_slack_ns,0.15459
-wrasse_pmv_eco2,synth_cells,35241
+wrasse_pmv_eco2,synth_cells,35006
 wrasse_pmv_eco2,timed_endpoints,32300
-wrasse_pmv_eco2,wire_length_um,3.3751e+06
+wrasse_pmv_eco2,wire_length_um,3.37488e+06

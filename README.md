@@ -7,15 +7,15 @@ Software can clear `STATUS.OVERRUN` by writing 1 to it, and `ID` reads 0x504D560
 with 15 SRAMs, an always-on domain (`VDD_AON`) and a switched domain (`VDD_SW`) that the board can cut.
 
 The design handed off is run 8's layout with change 2, an engineering change on its routed database. A queued `OVERRUN` clear
-is dropped once a pixel reset has cleared `OVERRUN` itself, so that it no longer clears an overrun that comes after the reset
+is dropped while the synchronized `PIX_READY` reads 0, since a pixel reset has then cleared `OVERRUN` itself, so that it no longer clears an overrun that comes after the reset
 (`runs/overrun_reset.rst`). `rtl/`, `tb/` and the flow keep the frozen design of run 8, which `make final gds` builds as before,
 and the change's RTL and bench patches in `eco/overrun_reset/` apply to a copy (`mk/eco.mk`). Run 8 built every stage from an
 empty build folder, synthesis to the second ECO round at a4fb01a and the SRAM lead stage and final database at 197e01b, and its
 recorded sign-off at 197e01b gave `SIGNOFF PASS wrasse_pmv: 29 passed` (`runs/lanes_32.rst`). The change's recorded sign-off at
-7764177 (`make signoff-eco SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS wrasse_pmv_eco2: 30 passed` for `func`, `func_off` and
+00834f2 (`make signoff-eco SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS wrasse_pmv_eco2: 30 passed` for `func`, `func_off` and
 `shift` at the slow, typical and fast corners, lock and frozen start included, with every own check of the change and its view
 check passing. The release bars (`signoff run signoff/wrasse_pmv_eco2.toml --release`) then gave `SIGNOFF PASS
-wrasse_pmv_eco2: 31 passed`, record included, so this is release 1.4 (commit 9181104, `runs/release_1.4.rst`).
+wrasse_pmv_eco2: 31 passed`, record included, so this is release 1.4 (commit NEWREL, `runs/release_1.4.rst`).
 
 ![routed layout of change 2, its two gates marked](runs/images/overrun_reset.png)
 
@@ -24,7 +24,7 @@ of the plan.
 
 ## Targets and results
 
-Every figure is from change 2 (`runs/overrun_reset.rst`), the recorded sign-off of `wrasse_pmv_eco2` at 7764177 on run 8's
+Every figure is from change 2 (`runs/overrun_reset.rst`), the recorded sign-off of `wrasse_pmv_eco2` at 00834f2 on run 8's
 database with the change, with its own checks and views (sign-off figures in `runs/signoff.csv`), unless the row names run 8
 (`runs/lanes_32.rst`: synthesis to the second ECO round at a4fb01a, the SRAM lead stage, final database and its recorded
 sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row that both measure.
@@ -37,15 +37,15 @@ sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row th
 | window period, back to back | at most 18,688 cycles | 18,688 | change 2 | closed |
 | standard cells at synthesis | about 31,000 (at most 62,000) | 32,301 at LANES 32, buffers and ties aside (35,200 with them); 5,814 flops; the change's patched synthesis, which only the netlist comparison and sign-off read, has 32,101 | 8, a4fb01a | closed |
 | `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602 | as the interface gives | bench (`tb/overrun_clear.svh` in the `ahb`, `pixel_errors`, `reset_pix` and `reset_sweep` runs), unit test of the set at the clearing edge | change 2 | closed |
-| `OVERRUN` clear across a pixel reset | an end mark left unanswered after the read window sets `OVERRUN` (interface, `STATUS`) | two clears back to back, `rst_pix_n` held 300 ns and 1 us, five one-beat windows from the third edge after the release: `OVERRUN` reads 1 after the read window (`reset_pix`); the same test on the frozen RTL reads 0 at both lengths | change 2, 7764177 | closed |
-| change 2 on run 8's database | pins, pin order, outline and placement kept; at most 6 cells added, 0 moved, 20 nets rerouted | 0 changes of pins, order, outline or placement; 2 cells added, 0 moved, removed or resized, 5 nets rerouted | change 2, 7764177 | closed |
+| `OVERRUN` clear across a pixel reset | an end mark left unanswered after the read window sets `OVERRUN` (interface, `STATUS`) | two clears back to back, `rst_pix_n` held 300 ns and 1 us, five one-beat windows from the third edge after the release: `OVERRUN` reads 1 after the read window (`reset_pix`); the same test on the frozen RTL reads 0 at both lengths; `make unit-registers` drives the register block alone, including the edge in which the synchronized `PIX_READY` and `OVERRUN` differ, and `make test-unit-registers` shows it failing on the frozen block and on a copy whose busy flag leaves out the write | change 2, 00834f2 | closed |
+| change 2 on run 8's database | pins, pin order, outline and placement kept; at most 4 cells added, 0 moved, 20 nets rerouted | 0 changes of pins, order, outline or placement; 1 cell added, 0 moved, removed or resized, 3 nets rerouted | change 2, 00834f2 | closed |
 | bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items, the new `reset_pix` test included | change 2 | closed |
 | coverage | 90% of lines and branches | 100% and 100% | change 2 | closed |
 | mutants | 85% over all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | change 2 | closed |
 | die area | at most 4,400,000 um2 | 4,302,066 um2 (2,933.28 x 1,466.64 um) | change 2 | closed |
 | utilization, cells and macros over the core | 52% | 51.80% | change 2 | closed |
 | static IR drop per rail | 1.6% at search-phase power | 0.73% worst rail (VSS; VDD_AON 0.33%, VDD_SW 0.47%) | change 2 | closed |
-| setup, every mode, slow corner | 0 ns | +0.155 ns func, +0.156 ns func_off, +3.616 ns shift (run 8: +3.617) | change 2 | closed |
+| setup, every mode, slow corner | 0 ns | +0.155 ns func, +0.156 ns func_off, +3.617 ns shift | change 2 | closed |
 | hold, every mode and corner | 0 ns | +0.047 ns worst (func and shift, fast), SRAM inputs included | change 2 | closed |
 | recovery, removal, slew, capacitance, fanout, port buffers | none over | none over | change 2 | closed |
 | routing (router's check) | clean | 0 violations, TopMetal1 included | change 2 | closed |
@@ -61,9 +61,9 @@ sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row th
 | hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | change 2 | closed |
 | power, workload, typical corner | (report) | 118.06 mW | change 2 | reported |
 | global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.003 ns, 0 overflow | 8, a4fb01a | closed |
-| full sign-off | SIGNOFF PASS | change 2: SIGNOFF PASS, 30 groups, lock and frozen included; rebuilt, levels, faults and record not applicable. Run 8 (frozen design, 197e01b): SIGNOFF PASS, 29 groups. Release bars of change 2 at 9181104: SIGNOFF PASS, 31 groups, record 20 of 20 | change 2, 7764177 | closed |
+| full sign-off | SIGNOFF PASS | change 2: SIGNOFF PASS, 30 groups, lock and frozen included; rebuilt, levels, faults and record not applicable. Run 8 (frozen design, 197e01b): SIGNOFF PASS, 29 groups. Release bars of change 2 at NEWREL: SIGNOFF PASS, 31 groups, record 20 of 20 | change 2, 00834f2 | closed |
 
-Clock trees (`make report-clocks` on change 2, extracted parasitics, one corner a session; run 8 gave the same figures), in ns:
+Clock trees (`make report-clocks` on change 2, extracted parasitics, one corner a session; run 8's are within 0.0001 ns), in ns:
 
 | Clock, group | Sinks | Insertion slow (min / mean / max) | Skew slow | Skew typical | Skew fast | Worst clock-pin slew slow |
 |---|---|---|---|---|---|---|
@@ -112,7 +112,7 @@ Release 1.4 is the present one.
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
 | 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. Release run 7 (`make release` at 0cd96db from an empty build folder) rebuilt this database and its views byte for byte (GDS and SPEF but for their time stamps) and passed again. |
-| 1.4 | 9181104 | change 2 on run 8: `runs/lanes_32.rst`, `runs/overrun_reset.rst`, record `runs/release_1.4.rst` | 32 lanes (x offsets -16 to +15) with revision 2's function in the RTL, a new layout from synthesis (run 8), and change 2 on its routed database: a queued `OVERRUN` clear is dropped once a pixel reset has cleared `OVERRUN`; 2 cells added, none moved, 5 nets rerouted. The recorded sign-off of the change (7764177) and its release bars (9181104) ran as runs of their own; the frozen design's recorded sign-off is run 8's at 197e01b, not run again, so no single `make release` made this release. |
+| 1.4 | NEWREL | change 2 on run 8: `runs/lanes_32.rst`, `runs/overrun_reset.rst`, record `runs/release_1.4.rst` | 32 lanes (x offsets -16 to +15) with revision 2's function in the RTL, a new layout from synthesis (run 8), and change 2 on its routed database: a queued `OVERRUN` clear is dropped while the synchronized `PIX_READY` reads 0; 1 cell added, 0 moved, removed or resized, 3 nets rerouted. The recorded sign-off of the change (00834f2) and its release bars (NEWREL) ran as runs of their own; the frozen design's recorded sign-off is run 8's at 197e01b, not run again, so no single `make release` made this release. A first form of the change, which also waited for `OVERRUN` (2 cells), passed sign-off at 7764177 and the release bars at 9181104 and was replaced before it was handed off. |
 
 ## Tools
 
@@ -136,8 +136,9 @@ Python 3 with NumPy, and the IHP SG13G2 kit with its SRAMs in `$PDK_ROOT`.
     make test-checks test-scan-shift test-four-state test-layout-checks   # each own check failing on its bad input
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on `signoff/wrasse_pmv.toml` (the frozen design) and
-`signoff/wrasse_pmv_eco2.toml` (the change) side by side, the unit test of the output
-stage's `OVERRUN` priority with its failing mutant (`make unit-overrun-clear test-unit-overrun-clear`), the flow through global
+`signoff/wrasse_pmv_eco2.toml` (the change) side by side, the unit tests of the output stage's `OVERRUN` priority and of the
+change's register block with their failing copies (`make unit-overrun-clear test-unit-overrun-clear unit-registers
+test-unit-registers`), the flow through global
 placement with the floorplan and region checks, the antenna report's bad inputs, and `signoff run --early` on the placed
 database. `make test-search-width` builds the bench with Verilator against a copy of the RTL with 30 lanes and passes only when
 the bench fails there on a part at x offset -16 or +15. It is not in CI, since the bench compiles for about nine minutes at -O0
@@ -183,11 +184,10 @@ that keeps its routes and the SRAM lead stage, change 2 on the routed database w
 bad inputs, the hand-off views with their check, and the integration notes.
 
 Open, none of them a sign-off item (`signoff/pending` is empty):
-- The bench does not reach the `clk_ahb` edge in which the synchronized `PIX_READY` and `OVERRUN` differ after a pixel reset,
-  so a fault that drops the queued clear on `PIX_READY` alone passes every run; the reason for waiting for both is in the
-  change's comment and run record. The new test runs in `reset_pix` at one seed, with one drawn reset delay for each of its two
-  lengths.
-- `make ci` took 1,349 s on a clean clone of 9181104 with an empty `HOME` (`env -i`), over the 20-minute aim: the function
+- The edge in which the synchronized `PIX_READY` and `OVERRUN` differ after a pixel reset is tested at unit level only
+  (`make unit-registers`), since the bench cannot move the two bits apart. The bench's test of the queued clear runs in
+  `reset_pix` at one seed, with one drawn reset delay for each of its two lengths.
+- `make ci` took 1,408 s on a clean clone of 00834f2 with an empty `HOME` (`env -i`), over the 20-minute aim: the function
   checks of the frozen design and of the change run side by side, each with its own mutants and coverage (one alone took
   about 18 minutes at 8 threads).
 - The frozen design's sign-off was not run again for change 2: its database is run 8's, unchanged, and its recorded sign-off is
@@ -204,7 +204,7 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   The rounds are unchanged, since a change there reruns both.
 - The ECO's third round stopped on RSZ-0074 in run 5 (a global route that misses one pin of a net), after finding nothing to
   repair, so the chain ends after two rounds. Another database could meet the stop in round 2.
-- Mutant survivors of the function runs at a4fb01a and of change 2 at 7764177 (the same three): `u_sw.u_reduction.best_score`
+- Mutant survivors of the function runs at a4fb01a and of change 2 at 00834f2 (the same three): `u_sw.u_reduction.best_score`
   and `u_sw.u_reduction.combining` without their reset, and the feature bank's enable stuck at 1 through `port_access &&
   port_feature`. The bars pass (29 of 30, 18 of 20); no better test was written for them, and their effect at the outputs was
   not analysed.

@@ -19,5 +19,6 @@
 | release run 7 | 0cd96db (every stage of both revisions and `make release`, from an empty build folder in a clean clone) | release 1.2 and the change to GDS, whole `signoff run --record` of `wrasse_pmv` and `wrasse_pmv_eco1` side by side, own checks, views and their checks of both, `signoff run --release` of both | +0.163 (func, slow) | met | 0 | +0.050 worst | none | 0 (kit deck), router clean, 0 antenna nets; SIGNOFF PASS 28 and 29 groups (lock not applicable in the clone's folder), release bars 29 and 30, record 20 of 20 each | both databases equal to release run 6 and trial g byte for byte | [revision_2.rst](revision_2.rst) |
 | run 7b | 0cd96db, in a checkout beside the lock, on a copy of run 7's build | whole `make signoff` of both revisions (the change's difference, stage and final database redone by date, to the same bytes) | +0.163 (func, slow) | met | 0 | +0.050 worst | none | SIGNOFF PASS 30 and 31 groups, lock and record 20 of 20 included; own checks of both pass | as run 7 | [revision_2.rst](revision_2.rst) |
 | run 8, 32 lanes | a4fb01a (synthesis to the second ECO round, from an empty build folder), 197e01b (SRAM lead stage, final database, `make signoff --record` with the views) | GDS, whole `signoff run --record`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 29 groups, lock included | 47,933 cells, 51.80%, die 2,933.28 x 1,466.64 um | [lanes_32.rst](lanes_32.rst) |
-| change 2 | 7aa74d9 (netlist difference and the change on run 8's final database), 7764177 (`make signoff-eco --record` with the change's views) | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco2`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 30 groups, lock and frozen included | 2 cells added, 0 moved, 5 nets rerouted; 51.80% | [overrun_reset.rst](overrun_reset.rst) |
-| change 2, release 1.4 | 9181104 | `signoff run --release` of `wrasse_pmv_eco2` on change 2's database | +0.155 (func, slow) | met | 0 | +0.047 worst | none | SIGNOFF PASS 31 groups, record 20 of 20 | as change 2 | [overrun_reset.rst](overrun_reset.rst), [release_1.4.rst](release_1.4.rst) |
+| change 2, first form | 7aa74d9 (netlist difference and the change on run 8's final database), 7764177 (`make signoff-eco --record` with the change's views) | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco2`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 30 groups, lock and frozen included | 2 cells added, 0 moved, 5 nets rerouted; 51.80% | [overrun_reset.rst](overrun_reset.rst) |
+| change 2, first form, release bars | 9181104 | `signoff run --release` of `wrasse_pmv_eco2` on the first form's database; replaced before hand-off | +0.155 (func, slow) | met | 0 | +0.047 worst | none | SIGNOFF PASS 31 groups, record 20 of 20 | as the first form | [overrun_reset.rst](overrun_reset.rst) |
+| change 2 | 00834f2 (the change on run 8's final database and `make signoff-eco --record` with the change's views) | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco2`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 30 groups, lock and frozen included | 1 cell added, 0 moved, 3 nets rerouted; 51.80% | [overrun_reset.rst](overrun_reset.rst) |
