@@ -254,7 +254,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
        without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear.
        ``reset_pix`` also holds ``rst_pix_n`` for 300 ns and 1 us behind two writes of 1 back to back and requires
-       ``OVERRUN`` at 1 after five one-beat windows from the third edge after the release
+       ``OVERRUN`` at 1 after five one-beat windows from the third edge after the release. ``make unit-registers`` tests
+       the register block alone, with the pixel side held in reset for 30 and 100 cycles behind two clears
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the

@@ -151,7 +151,9 @@ the clock report (every SRAM clock leads by 0.024 to 0.318 ns at the slow corner
 within 0.0001 ns of run 8's) passed, and ``eco-check-views`` passed on the change's views, with Liberty within 0.0001 ns of
 flat timing.
 
-RELEASE_PARAGRAPH
+The release bars, ``signoff run signoff/wrasse_pmv_eco2.toml --release`` at dd162ac on the same database, gave ``SIGNOFF PASS
+wrasse_pmv_eco2: 31 passed`` with the record (20 of 20) included, which makes release 1.4 (its release record is
+``runs/release_1.4.rst``).
 
 Not covered: the bench cannot move the synchronized ``PIX_READY`` and ``OVERRUN`` apart, so the edge in which they differ is
 tested at unit level only. The new bench test runs in ``reset_pix`` at one seed, with one drawn reset delay for each of the two

@@ -2,12 +2,12 @@ Release 1.4
 ===========
 
 Release 1.4 of Wrasse-PMV is the 32-lane design of run 8 with change 2 (the run record "Change 2: the queued OVERRUN clear
-across a pixel reset"): the database and hand-off views of the change on run 8's routed database, at commit 9181104. Its
-recorded sign-off, ``make signoff-eco SIGNOFF_FLAGS=--record`` at 7764177, gave ``SIGNOFF PASS wrasse_pmv_eco2: 30 passed``,
-and the release bars, ``signoff run signoff/wrasse_pmv_eco2.toml --release`` at 9181104 on the same database, ended as
+across a pixel reset"): the database and hand-off views of the change on run 8's routed database, at commit dd162ac. Its
+recorded sign-off, ``make signoff-eco SIGNOFF_FLAGS=--record`` at 00834f2, gave ``SIGNOFF PASS wrasse_pmv_eco2: 30 passed``,
+and the release bars, ``signoff run signoff/wrasse_pmv_eco2.toml --release`` at dd162ac on the same database, ended as
 follows::
 
-    PASS  drc          3 of 3 items passed, 1274 s
+    PASS  drc          3 of 3 items passed, 1118 s
     PASS  goals        9 of 9 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS wrasse_pmv_eco2: 31 passed; not applicable: rebuilt, levels, faults
@@ -17,7 +17,7 @@ frozen database) was not run again, and the release bars ran on their own after 
 that ``make eco-views`` wrote beside the recorded run, and ``make eco-check-views`` passed on them.
 
 The tables below are taken unchanged from ``make release-record RECORD_SIGNOFF=build/signoff/wrasse_pmv_eco2`` on the
-recorded run's output folder. ``scripts/record_supplies.tcl`` counts 48,604 cells on ``VDD_AON``, and 143,215 cells and the
+recorded run's output folder. ``scripts/record_supplies.tcl`` counts 48,605 cells on ``VDD_AON``, and 143,215 cells and the
 15 SRAMs on ``VDD_SW``.
 
 Worst setup endpoints, func, slow_1p08V_125C

@@ -15,9 +15,9 @@ recorded sign-off at 197e01b gave `SIGNOFF PASS wrasse_pmv: 29 passed` (`runs/la
 00834f2 (`make signoff-eco SIGNOFF_FLAGS=--record`) gave `SIGNOFF PASS wrasse_pmv_eco2: 30 passed` for `func`, `func_off` and
 `shift` at the slow, typical and fast corners, lock and frozen start included, with every own check of the change and its view
 check passing. The release bars (`signoff run signoff/wrasse_pmv_eco2.toml --release`) then gave `SIGNOFF PASS
-wrasse_pmv_eco2: 31 passed`, record included, so this is release 1.4 (commit NEWREL, `runs/release_1.4.rst`).
+wrasse_pmv_eco2: 31 passed`, record included, so this is release 1.4 (commit dd162ac, `runs/release_1.4.rst`).
 
-![routed layout of change 2, its two gates marked](runs/images/overrun_reset.png)
+![routed layout of change 2, its gate marked](runs/images/overrun_reset.png)
 
 The documents are in `doc/`: the specification, the interface, the integration notes for chip integration and the review table
 of the plan.
@@ -61,7 +61,7 @@ sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row th
 | hand-off views (own check) | every view read back, late and early Liberty within 0.010 ns of flat timing | `check-views` passes, largest difference 0.0001 ns | change 2 | closed |
 | power, workload, typical corner | (report) | 118.06 mW | change 2 | reported |
 | global route before detailed routing | at least 0 ns on the fitted estimate, no overflow | +0.003 ns, 0 overflow | 8, a4fb01a | closed |
-| full sign-off | SIGNOFF PASS | change 2: SIGNOFF PASS, 30 groups, lock and frozen included; rebuilt, levels, faults and record not applicable. Run 8 (frozen design, 197e01b): SIGNOFF PASS, 29 groups. Release bars of change 2 at NEWREL: SIGNOFF PASS, 31 groups, record 20 of 20 | change 2, 00834f2 | closed |
+| full sign-off | SIGNOFF PASS | change 2: SIGNOFF PASS, 30 groups, lock and frozen included; rebuilt, levels, faults and record not applicable. Run 8 (frozen design, 197e01b): SIGNOFF PASS, 29 groups. Release bars of change 2 at dd162ac: SIGNOFF PASS, 31 groups, record 20 of 20 | change 2, 00834f2 | closed |
 
 Clock trees (`make report-clocks` on change 2, extracted parasitics, one corner a session; run 8's are within 0.0001 ns), in ns:
 
@@ -112,7 +112,7 @@ Release 1.4 is the present one.
 | 1.1 | 78cdad0 | run 5, `runs/fifth_pass.rst` | Diodes beside every SRAM input that logic drives and every input port, a second timing repair at global route, an ECO that times its new nets on a placement estimate and ends after two rounds, Liberty models from the pins with early models, and the stricter antenna deck as an own check. Synthesis to the clock trees came from run 4's build, and detailed routing started at -0.029 ns on the global-route estimate. |
 | 1.2 | a921593 | run 6, `runs/sixth_pass.rst`, record `runs/release_1.2.rst` | Every stage built at one commit from an empty build folder. Global route keeps the last-gasp setup moves, so detailed routing starts at +0.006 ns, and the ECO repairs the antennas of each round's new routes. |
 | 1.3 | eca3021 | revision 2, trial g: `runs/revision_2.rst`, record `runs/release_1.3.rst` | Revision 2 as an engineering change on release 1.2's database: `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602; 46 cells added, none moved, 112 nets rerouted. Release 1.2 stays as it is. Release run 7 (`make release` at 0cd96db from an empty build folder) rebuilt this database and its views byte for byte (GDS and SPEF but for their time stamps) and passed again. |
-| 1.4 | NEWREL | change 2 on run 8: `runs/lanes_32.rst`, `runs/overrun_reset.rst`, record `runs/release_1.4.rst` | 32 lanes (x offsets -16 to +15) with revision 2's function in the RTL, a new layout from synthesis (run 8), and change 2 on its routed database: a queued `OVERRUN` clear is dropped while the synchronized `PIX_READY` reads 0; 1 cell added, 0 moved, removed or resized, 3 nets rerouted. The recorded sign-off of the change (00834f2) and its release bars (NEWREL) ran as runs of their own; the frozen design's recorded sign-off is run 8's at 197e01b, not run again, so no single `make release` made this release. A first form of the change, which also waited for `OVERRUN` (2 cells), passed sign-off at 7764177 and the release bars at 9181104 and was replaced before it was handed off. |
+| 1.4 | dd162ac | change 2 on run 8: `runs/lanes_32.rst`, `runs/overrun_reset.rst`, record `runs/release_1.4.rst` | 32 lanes (x offsets -16 to +15) with revision 2's function in the RTL, a new layout from synthesis (run 8), and change 2 on its routed database: a queued `OVERRUN` clear is dropped while the synchronized `PIX_READY` reads 0; 1 cell added, 0 moved, removed or resized, 3 nets rerouted. The recorded sign-off of the change (00834f2) and its release bars (dd162ac) ran as runs of their own; the frozen design's recorded sign-off is run 8's at 197e01b, not run again, so no single `make release` made this release. A first form of the change, which also waited for `OVERRUN` (2 cells), passed sign-off at 7764177 and the release bars at 9181104 and was replaced before it was handed off. |
 
 ## Tools
 

@@ -22,3 +22,4 @@
 | change 2, first form | 7aa74d9 (netlist difference and the change on run 8's final database), 7764177 (`make signoff-eco --record` with the change's views) | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco2`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 30 groups, lock and frozen included | 2 cells added, 0 moved, 5 nets rerouted; 51.80% | [overrun_reset.rst](overrun_reset.rst) |
 | change 2, first form, release bars | 9181104 | `signoff run --release` of `wrasse_pmv_eco2` on the first form's database; replaced before hand-off | +0.155 (func, slow) | met | 0 | +0.047 worst | none | SIGNOFF PASS 31 groups, record 20 of 20 | as the first form | [overrun_reset.rst](overrun_reset.rst) |
 | change 2 | 00834f2 (the change on run 8's final database and `make signoff-eco --record` with the change's views) | the change, GDS, whole `signoff run --record` of `wrasse_pmv_eco2`, own checks, views and their check | +0.155 (func, slow) | met | 0 | +0.047 worst | none | 0 (kit deck), router clean, 0 antenna nets; stricter deck 0 gates flagged; SIGNOFF PASS 30 groups, lock and frozen included | 1 cell added, 0 moved, 3 nets rerouted; 51.80% | [overrun_reset.rst](overrun_reset.rst) |
+| change 2, release 1.4 | dd162ac | `signoff run --release` of `wrasse_pmv_eco2` on change 2's database | +0.155 (func, slow) | met | 0 | +0.047 worst | none | SIGNOFF PASS 31 groups, record 20 of 20 | as change 2 | [overrun_reset.rst](overrun_reset.rst), [release_1.4.rst](release_1.4.rst) |
