@@ -211,7 +211,7 @@ A window is checked when all of these hold:
 
 - ``CTRL.TABLES_LOADED`` was set, as seen by the pixel domain, at the window's first beat, and the switched domain was on;
 - the switched domain stayed on and out of reset, with isolation open, until the results reached the output stage;
-- no template or feature write was accepted from the window's first beat to its end mark;
+- no template or feature write that ended with OKAY was performed from the window's first beat to its end mark;
 - the window has no window error.
 
 A checked verdict carries every field. An unchecked verdict without a window error carries the coarse rotation and the sequence
