@@ -135,8 +135,9 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
    * - S4
      - A window sent just after a pixel reset got no verdict, and a head that waits for each verdict stopped.
      - high
-     - Every end mark received out of reset is answered after 6,400 cycles, a beat before a start mark opens a window that is
-       already in error, and the sender abandons the verdicts it awaits at a pixel reset.
+     - Every end mark received out of reset is answered after 6,400 cycles, unless it meets the condition for an overrun
+       (interface, Verdict), a beat before a start mark opens a window that is already in error, and the sender abandons the
+       verdicts it awaits at a pixel reset.
      - bench ``pixel_errors``: beats before a start mark and end marks without a start; ``reset_pix``: a window in the first
        cycle after the pixel domain leaves reset, and end marks during and after the reset
    * - S5
