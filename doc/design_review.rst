@@ -248,7 +248,8 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - The output stage is reset by the same pulse, so with a beat on every edge the earliest ``OVERRUN`` set is at the
        seventh edge after the release, and the set wins there. A pixel reset clears ``OVERRUN`` itself, so ``pmv_registers``
        drops a queued clear, and queues no new write of 1, while its synchronized ``PIX_READY`` is 0. The round in flight is the only clear that outlasts the reset, and its clearing edge comes no later than that
-       earliest set. An end mark left unanswered after the release sets ``OVERRUN``, which reads 1 after the read window.
+       earliest set. An end mark left unanswered after the release sets ``OVERRUN``, which reads 1 once the handshake is
+       idle, within the bound that the interface gives for a handshake that ``rst_pix_n`` holds (``STATUS``).
        The specification is to give the
        third edge after the release for a reset of at least the minimum length and the seventh at the latest for a shorter
        pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.

@@ -358,22 +358,27 @@ and a write of 0 to bit 4 have no effect. The clear travels to the pixel domain 
 ``clk_pix`` edge, the clearing edge. An end mark that is left unanswered at the clearing edge or later sets ``OVERRUN`` again,
 so an overrun after the clearing edge is not lost, and the set wins over the clear at the clearing edge itself.
 
-Reads see the clear as follows. Call the first ``clk_ahb`` cycle after the write's data phase cycle 1. From cycle 1 on, ``OVERRUN`` reads
-0 until the handshake is idle again, at cycle 16 at the latest at the specified clock periods, or at cycle 30 when an earlier
-clear is still in flight. A read pipelined directly behind the write has its wait state in cycle 1, so no read after
-the write can return the 1 from before the clear. In that window a read returns 0 even when an end mark was left unanswered
-after the clearing edge. Once the handshake is idle, reads return the pixel domain's flag through its synchronizer again, so an
-overrun set at or after the clearing edge reads 1 from then on.
+Reads see the clear as follows. Call the first ``clk_ahb`` cycle after the write's data phase cycle 1. From cycle 1 on,
+``OVERRUN`` reads 0 until the handshake is idle again, at cycle 16 at the latest at the specified clock periods, or at cycle 30
+when an earlier clear is still in flight, unless ``rst_pix_n`` holds the handshake as described below. A read pipelined directly
+behind the write has its wait state in cycle 1, so no read after the write can return the 1 from before the clear. In that window
+a read returns 0 even when an end mark was left unanswered after the clearing edge. Once the handshake is idle, reads return the
+pixel domain's flag through its synchronizer again, so an overrun set at or after the clearing edge reads 1 from then on.
 
-Further writes of 1 while a clear is in flight queue one more clear, which starts when the handshake is idle, so the last
-write's clear takes effect after that write unless a pixel reset drops it as described below. A clear that is in flight when
-``rst_ahb_n`` is asserted may or may not take effect, like any other register write that the reset undoes, and the handshake
-returns to idle. A clear that is in flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset,
-unless its acknowledge was seen first. A queued clear is dropped, and a write of 1 is not queued, while ``STATUS.PIX_READY``
-reads 0, since the pixel reset has already cleared ``OVERRUN``. No clear written before the reset clears an overrun after it,
-so an end mark left unanswered after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once the handshake is idle.
-``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check (``CHECK_BUSY`` = 1) does
-not affect the check or its verdict.
+Further writes of 1 while a clear is in flight queue one more clear, which starts when the handshake is idle, so the last write's
+clear takes effect after that write unless a pixel reset drops it as described below. A clear that is in flight when ``rst_ahb_n``
+is asserted may or may not take effect, like any other register write that the reset undoes, and the handshake returns to idle. A
+clear that is in flight when ``rst_pix_n`` is asserted is answered after the pixel domain leaves reset, unless its acknowledge was
+seen first, so ``rst_pix_n`` holds the handshake until then. Count the ``clk_ahb`` cycles after ``rst_pix_n`` rises so that cycle
+1 begins at the first rising ``clk_ahb`` edge after it. When ``rst_pix_n`` holds the handshake, it is idle again at cycle 15 after
+``rst_pix_n`` rises at the latest at the specified clock periods, for a pulse of at least the minimum low time. A queued clear is
+dropped, and a write of 1 is not queued, while ``STATUS.PIX_READY`` reads 0, since the pixel reset has already cleared
+``OVERRUN``. No clear written before the reset clears an overrun after it, so an end mark left unanswered after the pixel domain
+leaves reset sets ``OVERRUN``. It reads 1 two to three ``clk_ahb`` cycles after the set, like every ``STATUS`` field, but not
+before the handshake is idle, which is at cycle 15 after ``rst_pix_n`` rises at the latest when the reset held it. A write of 1
+once ``STATUS.PIX_READY`` reads 1 again meets the held clear as it meets any clear in flight, within the 30 cycles given above.
+``rst_ahb_n`` alone does not clear ``OVERRUN``, which is a pixel-domain flag. A clear during a check (``CHECK_BUSY`` = 1) does not
+affect the check or its verdict.
 
 ``TABLES_LOADED`` tells the pixel domain that the template and feature banks are valid. Write 1 to set it after you have loaded
 them, and 0 to clear it. A write of 1 while ``STATUS.SW_ON`` reads 0 is ignored. The hardware clears it at every template or
@@ -501,6 +506,9 @@ Where requests meet
    * - the check of a window starts
      - 16 cycles after its end mark, when the coarse rotation is known. If the switched domain goes off before then, the check
        never starts, and ``CHECK_BUSY`` stays 1 until the window's verdict.
-   * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4
+   * - an end mark left unanswered near a write of 1 to ``STATUS`` bit 4, with no pixel reset between them
      - cleared if the pins sampled the end mark before the write's data phase ended; sets ``OVERRUN`` again if they sampled it
        after the read window (cycle 16, or 30 with an earlier clear in flight); in between the order is free
+   * - an end mark left unanswered after a pixel reset that holds a clear of ``OVERRUN``
+     - sets ``OVERRUN``, since the held clear takes effect before the pixel domain can set it; reads return 0 until the
+       handshake is idle, at cycle 15 after ``rst_pix_n`` rises at the latest, and follow the flag from then on (``STATUS``)

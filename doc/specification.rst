@@ -387,18 +387,24 @@ always-on registers without reset before its acknowledge rises. The handshakes c
 - each clear of ``STATUS.OVERRUN``, from ``pmv_registers`` to ``pmv_pixel_bridge``, which clears the flag in
   ``pmv_output_stage`` at the edge where it raises its acknowledge (the clearing edge).
 
-The clear's handshake carries no data. Its request rises only when the previous round is idle, so a write of 1 that meets a
-round in flight waits in ``pmv_registers`` for one more round. ``pmv_registers`` reads ``OVERRUN`` as 0 from the cycle that
-commits the write until its synchronized acknowledge has fallen again. By then the synchronized flag has passed at least four
-``clk_ahb`` edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after
-that edge is not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to
-idle as every other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear,
-at the third ``clk_pix`` edge after the pixel domain leaves reset. That clearing edge comes before any end mark after the reset
-can set ``OVERRUN``, since the earliest set is six ``clk_pix`` edges after ``PIX_READY`` rises. The reset has cleared ``OVERRUN``
-itself, so ``pmv_registers`` drops a queued clear, and does not queue a new write of 1, while its synchronized ``PIX_READY``
-is 0. ``PIX_READY`` and ``OVERRUN`` are reset together and reach ``clk_ahb`` at most one edge apart, and a write masks the
-read in its own cycle, so no read after a dropped write returns the 1 from before the reset. No clear from before the reset therefore reaches an overrun after it. An end mark left unanswered after the release
-sets ``OVERRUN``, which reads 1 once the handshake is idle again.
+The clear's handshake carries no data. Its request rises only when the previous round is idle, so a write of 1 that meets a round
+in flight waits in ``pmv_registers`` for one more round. ``pmv_registers`` reads ``OVERRUN`` as 0 from the cycle that commits the
+write until its synchronized acknowledge has fallen again. By then the synchronized flag has passed at least four ``clk_ahb``
+edges since the clearing edge, so it holds the pixel domain's value from the clearing edge on, and a set at or after that edge is
+not lost. In the output stage a set wins over the clear at the same edge. Either reset returns the handshake to idle as every
+other handshake does. After ``rst_pix_n`` the pixel side answers a request that still stands with one more clear, at the third
+``clk_pix`` edge after the pixel domain leaves reset. That clearing edge comes before any end mark after the reset can set
+``OVERRUN``, since the earliest set is six ``clk_pix`` edges after ``PIX_READY`` rises. The reset has cleared ``OVERRUN`` itself,
+so ``pmv_registers`` drops a queued clear, and does not queue a new write of 1, while its synchronized ``PIX_READY`` is 0.
+``PIX_READY`` and ``OVERRUN`` are reset together and reach ``clk_ahb`` at most one edge apart, and a write masks the read in its
+own cycle, so no read after a dropped write returns the 1 from before the reset. No clear from before the reset therefore reaches
+an overrun after it. An end mark left unanswered after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once the
+handshake is idle again. A round that ``rst_pix_n`` holds is idle again within 150 ns after ``rst_pix_n`` rises at the pin, at the
+specified clock periods and counting a synchronizer that resolves late at every pass: the pixel domain leaves reset and raises the
+acknowledge within six ``clk_pix`` edges (48 ns), ``pmv_registers`` drops its request at the fourth ``clk_ahb`` edge after that
+(40 ns), the pixel side drops its acknowledge at the fourth ``clk_pix`` edge after that (32 ns), and ``pmv_registers`` sees it
+fall at the third ``clk_ahb`` edge after that (30 ns). That is the 15th rising ``clk_ahb`` edge after ``rst_pix_n`` rises at the
+latest, which the interface gives as cycle 15 after ``rst_pix_n`` rises.
 
 Level synchronizers carry ``CTRL.POWER_ON`` and ``CTRL.TABLES_LOADED`` into ``clk_pix``, and the pixel domain's ready state,
 the switched domain's state, ``CHECK_BUSY``, ``POWER_FAULT`` and ``OVERRUN`` into ``clk_ahb``, each from an AON register.

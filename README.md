@@ -37,7 +37,7 @@ sign-off at 197e01b). Run 8's own sign-off gave the same figures in every row th
 | window period, back to back | at most 18,688 cycles | 18,688 | change 2 | closed |
 | standard cells at synthesis | about 31,000 (at most 62,000) | 32,301 at LANES 32, buffers and ties aside (35,200 with them); 5,814 flops; the change's patched synthesis, which only the netlist comparison and sign-off read, has 32,101 | 8, a4fb01a | closed |
 | `STATUS.OVERRUN` write-one-to-clear, `ID` 0x504D5602 | as the interface gives | bench (`tb/overrun_clear.svh` in the `ahb`, `pixel_errors`, `reset_pix` and `reset_sweep` runs), unit test of the set at the clearing edge | change 2 | closed |
-| `OVERRUN` clear across a pixel reset | an end mark left unanswered after the read window sets `OVERRUN` (interface, `STATUS`) | two clears back to back, `rst_pix_n` held 300 ns and 1 us, five one-beat windows from the third edge after the release: `OVERRUN` reads 1 after the read window (`reset_pix`); the same test on the frozen RTL reads 0 at both lengths; `make unit-registers` drives the register block alone, including the edge in which the synchronized `PIX_READY` and `OVERRUN` differ, and `make test-unit-registers` shows it failing on the frozen block and on a copy whose busy flag leaves out the write | change 2, 00834f2 | closed |
+| `OVERRUN` clear across a pixel reset | an end mark left unanswered after the pixel domain leaves reset sets `OVERRUN`, which reads 1 once the handshake is idle, at cycle 15 after `rst_pix_n` rises at the latest when the reset holds a clear (interface, `STATUS`) | two clears back to back, `rst_pix_n` held 300 ns and 1 us, five one-beat windows from the first edge after the pixel domain leaves reset: `OVERRUN` reads 1 2 us after the fifth end mark and after the four error verdicts (`reset_pix`; the bound of cycle 15 is derived in the specification, Crossings, and not checked by the bench); the same test on the frozen RTL reads 0 at both lengths; `make unit-registers` drives the register block alone, including the edge in which the synchronized `PIX_READY` and `OVERRUN` differ, and `make test-unit-registers` shows it failing on the frozen block and on a copy whose busy flag leaves out the write | change 2, 00834f2 | closed |
 | change 2 on run 8's database | pins, pin order, outline and placement kept; at most 4 cells added, 0 moved, 20 nets rerouted | 0 changes of pins, order, outline or placement; 1 cell added, 0 moved, removed or resized, 3 nets rerouted | change 2, 00834f2 | closed |
 | bench, RTL and gate level | every run passes | 12 of 12 runs (16 items), 24 of 24 gate-level items, the new `reset_pix` test included | change 2 | closed |
 | coverage | 90% of lines and branches | 100% and 100% | change 2 | closed |
@@ -192,11 +192,10 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   about 18 minutes at 8 threads).
 - The frozen design's sign-off was not run again for change 2: its database is run 8's, unchanged, and its recorded sign-off is
   run 8's at 197e01b. `make signoff` and `make release` run both.
-- Documents: the interface's read window of a clear (cycle 16, or 30 with another in flight) is not reached when `rst_pix_n`
-  holds the round in flight past it (`OVERRUN` reads 0 there either way); the interface's rule for the checked flag still says
-  "accepted" template or feature write where the clear of `TABLES_LOADED` now says "ends with OKAY"; review row S4 says every
-  end mark out of reset is answered, without the overrun condition; review row U3 uses "release" both for the pin and for the
-  pixel domain leaving reset. None was changed in this run.
+- Documents: review row U3 uses "release" both for the pin and for the pixel domain leaving reset.
+- The bound on reads of `OVERRUN` after a pixel reset that holds a clear (idle at cycle 15 after `rst_pix_n` rises at the
+  latest, interface, `STATUS`) is derived in the specification (Crossings) with every synchronizer resolving late; no test of
+  the repository checks it, and the bench's test of the held clear reads `STATUS` 2 us after the end mark.
 - The ECO rounds time a cell that they put into an SRAM clock on the extracted database, where the cell's input has no node on
   the driving net's wire, so the wire's delay to it (0.22 to 0.25 ns in run 8) drops out. In run 8 two delay cells estimated at
   0.129 and 0.089 ns gave about 0.67 ns on the routes, and the SRAM lead stage takes them out with that delay added back
