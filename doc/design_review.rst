@@ -238,26 +238,27 @@ records in ``runs/``. The bench runs are the twelve of ``design.json``. Results 
      - bench: ``ahb`` and ``pixel_errors`` read ``STATUS`` directly behind each write and in the window after
        it
    * - U3
-     - The specification has the pixel side answer a clear request that still stands after ``rst_pix_n`` at the second or
-       third ``clk_pix`` edge after the release. The RTL answers at the third edge after the pixel domain leaves reset, the
-       fifth after the pin rises. With a pulse shorter than the minimum of 64 ns, an acknowledge that the register block
-       caught just before the reset ends the round, the next write's round is then completed by the repeated answer to the
-       old request, and that write's own clearing edge comes after ``OVERRUN`` reads from its synchronizer again, at the
-       seventh edge after the release at the latest.
+     - Every ``clk_pix`` edge in this row is counted from the edge at which the pixel domain leaves reset after ``rst_pix_n``.
+       The specification gave the answer to a clear request that still stands after ``rst_pix_n`` at "the second or third
+       ``clk_pix`` edge after the release", without naming the event. The RTL answers at the third edge. With a pulse shorter
+       than the minimum of 64 ns, an acknowledge that the register block caught just before the reset ends the round, the
+       next write's round is then completed by the repeated answer to the old request, and that write's own clearing edge
+       comes after ``OVERRUN`` reads from its synchronizer again, at the seventh edge at the latest.
      - low
      - The output stage is reset by the same pulse, so with a beat on every edge the earliest ``OVERRUN`` set is at the
-       seventh edge after the release, and the set wins there. A pixel reset clears ``OVERRUN`` itself, so ``pmv_registers``
-       drops a queued clear, and queues no new write of 1, while its synchronized ``PIX_READY`` is 0. The round in flight is the only clear that outlasts the reset, and its clearing edge comes no later than that
-       earliest set. An end mark left unanswered after the release sets ``OVERRUN``, which reads 1 once the handshake is
-       idle, within the bound that the interface gives for a handshake that ``rst_pix_n`` holds (``STATUS``).
-       The specification is to give the
-       third edge after the release for a reset of at least the minimum length and the seventh at the latest for a shorter
-       pulse, with that reason, and the interface adds that the answer comes unless its acknowledge was seen first.
-     - bench: ``reset_pix`` asserts ``rst_pix_n`` from the write's data phase to 11 cycles after it, with and
-       without end marks right after the release, and ``reset_sweep`` puts each reset in each of cycles 0 to 18 of a clear.
-       ``reset_pix`` also holds ``rst_pix_n`` for 300 ns and 1 us behind two writes of 1 back to back and requires
-       ``OVERRUN`` at 1 after five one-beat windows from the third edge after the release. ``make unit-registers`` tests
-       the register block alone, with the pixel side held in reset for 30 and 100 cycles behind two clears
+       seventh edge, and the set wins there. A pixel reset clears ``OVERRUN`` itself, so ``pmv_registers`` drops a queued
+       clear, and queues no new write of 1, while its synchronized ``PIX_READY`` is 0. The round in flight is the only clear
+       that outlasts the reset, and its clearing edge comes no later than that earliest set. An end mark left unanswered
+       after the pixel domain leaves reset sets ``OVERRUN``, which reads 1 once the handshake is idle, within the bound that
+       the interface gives for a handshake that ``rst_pix_n`` holds (``STATUS``). The specification is to give the third
+       edge for a reset of at least the minimum length and the seventh at the latest for a shorter pulse, with that reason,
+       and the interface adds that the answer comes unless its acknowledge was seen first.
+     - bench: ``reset_pix`` asserts ``rst_pix_n`` at points from the write's data phase to 11 ``clk_ahb`` cycles after it,
+       with and without end marks right after the pixel domain leaves reset, and ``reset_sweep`` puts each reset in each of
+       ``clk_ahb`` cycles 0 to 18 of a clear. ``reset_pix`` also holds ``rst_pix_n`` for 300 ns and 1 us behind two writes
+       of 1 back to back and requires ``OVERRUN`` at 1 after five one-beat windows from the first edge after the pixel
+       domain leaves reset. ``make unit-registers`` tests the register block alone, with the pixel side held in reset for
+       30 and 100 cycles behind two clears
 
 The model's ``random`` and ``coarse_wrap`` cases cover the search in general and the wrap of the searched rotations modulo 16 (a
 coarse rotation of 0 searched over rotations 14 to 2), and answer no single row. The review also recomputed and found sound the

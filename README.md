@@ -192,10 +192,11 @@ Open, none of them a sign-off item (`signoff/pending` is empty):
   about 18 minutes at 8 threads).
 - The frozen design's sign-off was not run again for change 2: its database is run 8's, unchanged, and its recorded sign-off is
   run 8's at 197e01b. `make signoff` and `make release` run both.
-- Documents: review row U3 uses "release" both for the pin and for the pixel domain leaving reset.
 - The bound on reads of `OVERRUN` after a pixel reset that holds a clear (idle at cycle 15 after `rst_pix_n` rises at the
   latest, interface, `STATUS`) is derived in the specification (Crossings) with every synchronizer resolving late; no test of
   the repository checks it, and the bench's test of the held clear reads `STATUS` 2 us after the end mark.
+- Review row U3 says that the specification is to give the seventh `clk_pix` edge after the pixel domain leaves reset as the
+  latest answer to a held clear after a pulse shorter than the minimum; the specification (Crossings) gives the third edge only.
 - The ECO rounds time a cell that they put into an SRAM clock on the extracted database, where the cell's input has no node on
   the driving net's wire, so the wire's delay to it (0.22 to 0.25 ns in run 8) drops out. In run 8 two delay cells estimated at
   0.129 and 0.089 ns gave about 0.67 ns on the routes, and the SRAM lead stage takes them out with that delay added back
